@@ -39,6 +39,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_routed.odb; \
 	fi
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),\
-	  ECO_DB=$(TOP_RESULTS)/6_routed.odb ECO_SPEF=$(TOP_RESULTS)/6_routed.spef $(TOP_ORFS) run \
+	  ECO_DB=$(TOP_RESULTS)/6_routed.odb ECO_SPEF=$(TOP_RESULTS)/6_routed.spef \
+	    ECO_SETUP_ARGS="-skip_pin_swap -skip_buffer_removal -skip_gate_cloning" $(TOP_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(TOP_ORFS) do-6_report do-gds)

@@ -45,6 +45,37 @@ proc eco_report {stage} {
 }
 eco_report routed
 
+# Pins over the slew limit on the extracted wires, at every corner. repair_design
+# judges a net on its own estimate of the wire, which put the slice's widest
+# nets (a buffer driving the test enable of a hundred clock gate copies across
+# the slice) under the limit while their extracted wires were over it.
+proc slew_violators {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -scene $corner
+    set text [utl::teeStringEnd]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+        if {[string first / $pin] < 0} {
+          continue
+        }
+        dict set pins $pin 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+set slew_nets {}
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {$net ne ""} {
+    dict set slew_nets [get_full_name $net] 1
+  }
+}
+set slew_nets [dict keys $slew_nets]
+puts "eco: [llength $slew_nets] nets over the slew limit on extracted wires"
+
 # Nets that repair touches lose their extracted wires and are estimated from
 # placement. Every other net keeps its SPEF.
 est::set_parasitics_src placement
@@ -76,6 +107,154 @@ foreach net [$block getNets] {
   }
 }
 
+# Each net over the slew limit on its extracted wires gets buffers of its own: its
+# loads are split into groups of at most 24 by place (k-means), and a buffer at
+# each group's centre drives it. A net of at most 24 loads gets one buffer halfway
+# between its driver and the loads' centre, which halves its wire.
+proc load_groups {loads size} {
+  set count [expr {([llength $loads] + $size - 1) / $size}]
+  set centres {}
+  set sorted [lsort -real -index 1 [lsort -real -index 2 $loads]]
+  for {set k 0} {$k < $count} {incr k} {
+    set item [lindex $sorted [expr {$k * [llength $sorted] / $count}]]
+    lappend centres [lrange $item 1 2]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach item $loads {
+      lassign $item pin x y
+      set best 0
+      set best_distance Inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $item]]
+    }
+    set centres {}
+    foreach group $groups {
+      if {$group eq {}} {
+        lappend centres {0 0}
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach item $group {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+      }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  set result {}
+  foreach group $groups centre $centres {
+    if {$group ne {}} {
+      lappend result [list $centre [lmap item $group {lindex $item 0}]]
+    }
+  }
+  return $result
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# A buffer's spot stays off the macros (SRAMs, and the slices at the top), with
+# 2 um to spare: a spot inside one moves towards the net's driver until it is
+# clear, so that legalization keeps the buffer near its spot.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu) - 2}] \
+      [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMax] / double($dbu) + 2}]]
+  }
+}
+proc in_macro {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clear_spot {x y anchor boxes} {
+  lassign $anchor ax ay
+  for {set step 0} {$step <= 100} {incr step} {
+    set t [expr {$step / 100.0}]
+    set px [expr {$x + ($ax - $x) * $t}]
+    set py [expr {$y + ($ay - $y) * $t}]
+    if {![in_macro $px $py $boxes]} {
+      return [list $px $py]
+    }
+  }
+  return $anchor
+}
+set slew_buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_R] 0]
+set slew_buffers 0
+set slew_drivers 0
+foreach name $slew_nets {
+  set net [get_nets $name]
+  set loads {}
+  set driver {}
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[get_property $pin direction] eq "output"} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if {$driver eq {} || $loads eq {}} {
+    puts "eco: $name has no cell driver or no loads, left to repair_design"
+    continue
+  }
+  # A net with one load gets a driver of at least twice the drive instead, which
+  # needs no new net. (insert_buffer ignores -net on a net with one load.)
+  if {[llength $loads] == 1} {
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set stronger ""
+    if {[regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(.+)$} $master -> stem size flat vt]} {
+      foreach bigger {2 3 4 5 6 8 10 12 16} {
+        if {$bigger >= 2 * $size && [get_lib_cells -quiet ${stem}x${bigger}${flat}_ASAP7_75t_$vt] ne ""} {
+          set stronger ${stem}x${bigger}${flat}_ASAP7_75t_$vt
+          break
+        }
+      }
+    }
+    if {$stronger eq ""} {
+      puts "eco: $name has one load and no stronger driver than $master, left to repair_design"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells $stronger] 0]
+    puts "eco: [$inst getName] $master replaced by $stronger, driving $name"
+    incr slew_drivers
+    continue
+  }
+  foreach group [load_groups $loads 24] {
+    lassign $group centre pins
+    lassign $centre cx cy
+    if {[llength $loads] <= 24} {
+      set cx [expr {($cx + [lindex $driver 0]) / 2}]
+      set cy [expr {($cy + [lindex $driver 1]) / 2}]
+    }
+    lassign [clear_spot $cx $cy $driver $macro_boxes] cx cy
+    insert_buffer -net $net -buffer_cell $slew_buffer -load_pins $pins \
+      -location [list $cx $cy] -buffer_name eco_slew_buf[incr slew_buffers] -net_name eco_slew_net$slew_buffers
+  }
+}
+puts "eco: $slew_buffers buffers and $slew_drivers stronger drivers on [llength $slew_nets] nets over the slew limit"
+
 # repair
 # Slews are read on extracted wires here, so repair keeps a margin of 10% below the
 # limit in place of the flow's 30%, which allows for estimates. With the flow's
@@ -86,7 +265,15 @@ repair_design -slew_margin 10 -verbose
 # The nets that repair touches are timed on placement estimates until they are
 # routed, which read 16 ps better on the slice's worst paths than their routed
 # wires. Setup repair therefore aims 20 ps above zero.
-repair_timing -setup -setup_margin 20 -verbose
+# ECO_SETUP_ARGS can leave out moves for one level. At the top, setup repair
+# stopped four times with GRT-0703 (no segment at a pin position) while pin swaps,
+# buffer removal and gate cloning were allowed, and ended with them left out. Which
+# of the three moves caused it was not isolated.
+set setup_args {}
+if {[info exists ::env(ECO_SETUP_ARGS)]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
+repair_timing -setup -setup_margin 20 -verbose {*}$setup_args
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report repaired
