@@ -11,8 +11,8 @@ HANDOFF_COMMITTED ?= handoff
 HANDOFF_SLICE_WORK ?= $(SLICE_WORK)
 HANDOFF_SLICE_RESULTS ?= $(HANDOFF_SLICE_WORK)/results/asap7/mce_slice/base
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
-HANDOFF_SLICE_RUN ?= slice-route-9
-HANDOFF_TOP_RUN ?= top-route-5
+HANDOFF_SLICE_RUN ?= slice-route-11
+HANDOFF_TOP_RUN ?= top-route-7
 
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -63,9 +63,6 @@ handoff-commit: $(HANDOFF_TEXT_VIEWS)
 	mkdir -p $(HANDOFF_COMMITTED)
 	rm -f $(HANDOFF_COMMITTED)/*.lef $(HANDOFF_COMMITTED)/*.lib $(HANDOFF_COMMITTED)/*.sdc
 	cp $(HANDOFF_TEXT_VIEWS) $(HANDOFF_COMMITTED)/
-
-# make signoff also builds the views, after both levels and ahead of the sign-off runs
-signoff: handoff
 
 # GDS
 # The top's GDS already holds the slice's, merged by the flow.

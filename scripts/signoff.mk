@@ -5,7 +5,10 @@ OWN_CHECKS = floorplan-check-slice floorplan-check-top slice-utilization slvt-sh
 
 .PHONY: signoff print-OWN_CHECKS
 
+# The hand-off views are written once both levels' ECO rounds have ended, also
+# under make -j, and ahead of the sign-off runs.
 signoff: slice-views top-eco
+	$(MAKE) --no-print-directory handoff
 	bash scripts/signoff.sh
 
 print-OWN_CHECKS:
