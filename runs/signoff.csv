@@ -3,32 +3,32 @@ mce_slice,bench_completion_latency_cycles,7
 mce_slice,bench_cycles,7421
 mce_slice,bench_write_gbps,32
 mce_slice,bench_write_latency_cycles,10
-mce_slice,cell_area_um2,5698.87
+mce_slice,cell_area_um2,5812.24
 mce_slice,core_area_um2,15898.7
 mce_slice,die_area_um2,16448.1
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,4
-mce_slice,hold_slack_ns,-0.001146
+mce_slice,hold_slack_ns,0.007938
 mce_slice,period_ns,1
-mce_slice,power_mw,47.4951
-mce_slice,setup_slack_ns,-0.01897
+mce_slice,power_mw,47.4963
+mce_slice,setup_slack_ns,0.004307
 mce_slice,synth_cells,26131
 mce_slice,timed_endpoints,37122
-mce_slice,wire_length_um,450403
+mce_slice,wire_length_um,452748
 mce_top,bench_completion_latency_cycles,7
 mce_top,bench_cycles,7421
 mce_top,bench_write_gbps,32
 mce_top,bench_write_latency_cycles,10
-mce_top,cell_area_um2,5085.2
+mce_top,cell_area_um2,5103.63
 mce_top,core_area_um2,161971
 mce_top,die_area_um2,162904
 mce_top,excepted_endpoints,1882
 mce_top,exceptions,16
-mce_top,hold_slack_ns,0.005186
+mce_top,hold_slack_ns,0.007987
 mce_top,max_delays_ns,1
 mce_top,period_ns,1
-mce_top,power_mw,399.482
-mce_top,setup_slack_ns,-0.038763
+mce_top,power_mw,399.503
+mce_top,setup_slack_ns,0.014312
 mce_top,synth_cells,25111
-mce_top,timed_endpoints,47535
-mce_top,wire_length_um,383850
+mce_top,timed_endpoints,47533
+mce_top,wire_length_um,382141

@@ -104,3 +104,17 @@ reason = "each station moves lane k to lane k + 1 and puts its own report on lan
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode only bypasses reset synchronizers, and those stand in the top; the slice keeps the pin so that every level has the same scan ports"
+
+# The committed hand-off views (make handoff-commit) equal those that make handoff
+# writes from the final databases.
+[[rebuilt]]
+committed = "handoff/mce_slice.lef"
+built = "build/handoff/mce_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/mce_slice_*.lib"
+built = "build/handoff/mce_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/mce_slice_*.sdc"
+built = "build/handoff/mce_slice_*.sdc"

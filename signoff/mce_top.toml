@@ -175,3 +175,17 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_in feeds only the chains' scan inputs, which scan_en at 0 deselects in this mode, and its setup is cut there"
+
+# The committed hand-off views (make handoff-commit) equal those that make handoff
+# writes from the final databases.
+[[rebuilt]]
+committed = "handoff/mce_top.lef"
+built = "build/handoff/mce_top.lef"
+
+[[rebuilt]]
+committed = "handoff/mce_top_*.lib"
+built = "build/handoff/mce_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/mce_top_*.sdc"
+built = "build/handoff/mce_top_*.sdc"
