@@ -44,28 +44,70 @@ free, because the SRAMs block M1 to M4. The slice offers 2,671 M4 tracks and 2,0
 its height, of which the 634 bus wires of a row need about 14%. In the top, the buses leave the
 west strip towards slices 0 and 4 and cross the channels between slices, and M7 stays free for the
 top's wires over the slices (scan, clock and the dn port links) and its power straps. The layers
-that the router gave each bus in this pass were not counted.
+that the router gave each bus are counted below.
+
+Routed length of each bus by layer in the final runs, centre lines of the routed segments without
+vias (``python3 scripts/bus_layers.py`` on each level's final DEF). In the slice a bus net runs from
+a side pin to the station or from the station to a side pin; at the top it runs between neighbouring
+slices, or between the west strip and slices 0 and 4 (the dn links from a slice to the top's edge pins):
+
+slice-route-11, one slice:
+
+.. code-block:: text
+
+   ================== ==== ===== === === === === === ==
+   bus                nets um    M2  M3  M4  M5  M6  M7
+   ================== ==== ===== === === === === === ==
+   broadcast          1110 21472 4%  2%  41% 1%  53% 0%
+   slice reset        2    3     53% 6%  40% 0%  0%  0%
+   return lanes       80   183   28% 25% 47% 0%  0%  0%
+   configuration read 66   841   16% 5%  57% 0%  21% 0%
+   dn links           616  2000  21% 28% 30% 15% 5%  0%
+   scan               4    6     4%  45% 25% 26% 0%  0%
+   ================== ==== ===== === === === === === ==
+
+top-route-7, the top's own nets between and beside the slices:
+
+.. code-block:: text
+
+   ================== ==== ===== == === === === === ===
+   bus                nets um    M2 M3  M4  M5  M6  M7
+   ================== ==== ===== == === === === === ===
+   broadcast          4439 78025 3% 12% 50% 20% 3%  12%
+   slice reset        8    268   2% 24% 47% 27% 0%  0%
+   return lanes       400  7069  7% 16% 42% 20% 2%  12%
+   configuration read 330  7509  2% 14% 37% 43% 1%  3%
+   dn links           4928 21520 0% 24% 2%  73% 0%  0%
+   scan               32   6894  6% 8%  41% 9%  34% 3%
+   ================== ==== ===== == === === === === ===
+
+Inside a slice the broadcast's long runs are on M4 and M6, the horizontal layers, as planned. At
+the top the dn links take M5 straight out to the north and south pins, and about 12% of the
+broadcast and the lanes climbs to M7 over the slices' edges.
 
 Measured slack
 --------------
 
-From the flat run of the first full pass (``make flat-timing``: both levels' final netlists, each
-slice copy with its own extracted wires, functional mode). Setup is at the slow corner and hold at
-the fast corner, and each figure is the worst over all eight slices of the ports in the group.
+From the flat run of the final runs (``make flat-timing`` on top-route-7 and slice-route-11: both
+levels' final netlists, each slice copy with its own extracted wires, functional mode). Setup is at
+the slow corner and hold at the fast corner, and each figure is the worst over all eight slices of the
+ports in the group (build/timing/flat/port_slack.txt).
 
 =========================== ============== ============= ===========================================
-ports                       setup (ps, SS) hold (ps, FF) worst place
+ports                       setup (ps, SS) hold (ps, FF) worst place (setup; hold)
 =========================== ============== ============= ===========================================
-broadcast into a slice      177.0          67.5          slice 1 to slice 2, both rows
-broadcast out of a slice    177.0          67.5          the same paths from the other side
-slice reset                 253.7          166.3         top to slice 0
-return lanes into a slice   495.0          40.6          slice to its west neighbour
-return lanes out of a slice 37.4           8.5           slice 4 into the top's window logic (setup),
-                                                         slice 0 into the top (hold)
-dn links                    43.9           -12.7         slices 2, 3, 6 and 7 (setup), 0, 1, 4 and 5
-                                                         (hold)
-scan ports                  not timed      67.4          setup is cut in this mode
+broadcast into a slice      365.5          16.8          slice 2; slice 4 (from the top's register)
+broadcast out of a slice    223.4          57.7          slice 5; slice 0
+slice reset                 223.4          70.0          slice 6; slice 4
+return lanes into a slice   598.1          44.8          slice 4; slice 1
+return lanes out of a slice 20.5           44.8          slice 4 into the top's window logic; slice 2
+dn links                    70.2           3.3           slice 3; slice 5
+scan ports                  not timed      83.6          setup is cut in this mode; slice 0
 =========================== ============== ============= ===========================================
+
+The whole flat design: setup +6.7 ps and hold +3.3 ps in the functional mode, setup +287.0 ps and
+hold +5.8 ps in shift. The first flat run, for comparison, had 37.4 ps and 8.5 ps on the lanes out of
+a slice, and -12.7 ps of hold on the dn links.
 
 Port budgets
 ------------
@@ -100,7 +142,24 @@ slice, and -19.4 ps and 10.2 ps on the dn links, so the dn hold miss is gone and
 dn links of slices 2, 3, 6 and 7 (the east half of the H-tree) and a small hold miss on the lanes from slice 0 into the top took its place. Both follow the clock
 offsets described below rather than the budgets.
 
-Clock skew between the top's registers and those of slices 0 and 4 is still far above the plan
-(about 100 ps at the slow corner, from ``make clock-skew``), and most of the hold failures that the
-flat run finds elsewhere come from it. Those slacks will move when the clock trees are redone, and
-the budgets get a second round then.
+Second round, on the final runs. The clock trees were redone (runs/clock_closure.rst): skew across
+both levels is now 84.7 ps at SS and the top's registers sit inside the slices' range. The flat run
+of top-route-7 and slice-route-11 passes at every port group (table above), so the second round
+changes no budget. Its table, the budgets that the final runs were built with:
+
+=============================== ========= ============================ =============================
+ports                           direction max / min outside, func (ps) worst flat slack, setup / hold
+=============================== ========= ============================ =============================
+``rst_n``, ``slice_id``,        in        500 / 20                     +223.4 / +70.0 (reset),
+``bc_in_*``                                                            +365.5 / +16.8 (broadcast)
+``bc_out_*``                    out       500 / -20                    +223.4 / +57.7
+``rt_in_*``                     in        500 / 20                     +598.1 / +44.8
+``rt_out_*``                    out       800 / -20                    +20.5 / +44.8
+``dn_`` inputs                  in        450 / -20                    +70.2 / +3.3 (dn links, both
+``dn_`` outputs                 out       450 / 0                      directions)
+``scan_in*``, ``scan_out*``     both      500 / 0 (shift 4,500)        not timed / +83.6
+=============================== ========= ============================ =============================
+
+The thinnest are the lanes out of slice 4 into the window (20.5 ps of setup), which the budget gives
+800 ps outside the slice, and the dn links' hold (3.3 ps), where the top's edge buffers and the
+slice's hold repair share the 20 ps that the budget allows before the edge.

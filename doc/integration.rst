@@ -8,8 +8,8 @@ and each slice's downstream link leaves on the north or south edge right beside 
 the top's own logic and window memory fill a 40 um strip at the west end, and the eight slices stand
 in two rows of four.
 
-Every view below is written by ``make handoff`` into ``build/handoff/``, from runs slice-route-9 and
-top-route-5. Those runs are not signed off, and their open items are listed at the end. The
+Every view below is written by ``make handoff`` into ``build/handoff/``, from runs slice-route-11
+and top-route-7. Both runs end in SIGNOFF PASS, and the open limitations are listed at the end. The
 interface specification gives the behaviour at the pins, and this document gives what placing and
 connecting the block needs.
 
@@ -97,15 +97,15 @@ the eight slice clock pins. The top's own tree hangs on the H-tree leaf of slice
 match a slice's own insertion, so the registers that exchange data across the level boundary share
 everything up to that leaf.
 
-Insertion from the pin, from ``make clock-skew`` on top-route-5 with slice-route-9 (extracted wires):
+Insertion from the pin, from ``make clock-skew`` on top-route-7 with slice-route-11 (extracted wires):
 
 ======= ================== ============ ================== ================== ========================
 corner  all registers (ps) skew (ps)    top's registers    slices' registers  top's mean, as the views
                                         (ps)               (ps)               count it (ps)
 ======= ================== ============ ================== ================== ========================
-SS      477.0 to 561.5     84.5         486.7 to 517.3     477.0 to 561.5     478.0
-TT      380.2 to 458.2     78.0         393.9 to 418.9     380.2 to 458.2     392.0
-FF      329.6 to 404.0     74.5         346.2 to 367.8     329.6 to 404.0     347.2
+SS      477.1 to 561.8     84.7         494.7 to 520.0     477.1 to 561.8     485.1
+TT      380.3 to 458.4     78.1         400.7 to 421.9     380.3 to 458.4     398.2
+FF      329.7 to 404.5     74.8         352.3 to 371.1     329.7 to 404.5     353.0
 ======= ================== ============ ================== ================== ========================
 
 The specification allows 600 ps of insertion and 100 ps of skew, and the block meets both at every
@@ -146,7 +146,7 @@ Scan uses ``scan_en``, ``test_mode`` and 19 chains on ``scan_in[18:0]`` and ``sc
 the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and both resets at 1, and the chains
 shift at 100 MHz. ``test_mode`` at 1 also passes each reset pin straight through its synchronizers,
 so the tester controls reset directly. The kit's scan flop has only an inverting output, and the
-odd-numbered chains invert. Lengths and polarities are from ``make scan-shift`` on top-route-5:
+odd-numbered chains invert. Lengths and polarities are from ``make scan-shift`` on top-route-7:
 
 ============ ============================= ======== ============ ==================
 chains       registers                     clock    length       polarity
@@ -165,7 +165,7 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the only supplies. Sign-off's power on the sustained workload at TT is
-399.5 mW for the block with its eight slices (top-route-5) and 47.5 mW for one slice (slice-route-9).
+399.5 mW for the block with its eight slices (top-route-7) and 47.5 mW for one slice (slice-route-11).
 Both nets come out as M9 straps, 1.8 um wide and 10.8 um apart for each net, over the whole height of
 the block. Below them run the M8 mesh, the M7 straps that cross the slices every 5.4 um, and each
 slice's M5 and M6 grid.
@@ -179,8 +179,8 @@ is shared between the levels, and the drops add:
 ======= ========= ========= ======== ==============================
 level   ``VDD``   ``VSS``   limit    run
 ======= ========= ========= ======== ==============================
-slice   0.45%     0.47%     1%       slice-route-9, its M6 pins fed
-top     1.57%     1.65%     2%       top-route-5, the bumps above
+slice   0.45%     0.47%     1%       slice-route-11, its M6 pins fed
+top     1.57%     1.65%     2%       top-route-7, the bumps above
 ======= ========= ========= ======== ==============================
 
 A chip whose bumps over the block are sparser than this must run the drop again. The SRAM powers in
@@ -249,19 +249,20 @@ Liberty. A flat run of the chip reads both netlists and the top's SPEF, and each
 ``mce_slice_*.spef`` with ``read_spef -path u_sliceS``.
 
 ``make handoff-commit`` copies the LEF, Liberty and SDC files under ``handoff/``, each with a first
-line that names its runs. They come to about 29 MB, so they are committed only from the final runs,
-which has not happened yet. The run names are set
+line that names its runs. They come to about 29 MB and are committed from the final runs
+(slice-route-11, top-route-7); sign-off's ``rebuilt`` check compares them with the views that
+``make handoff`` writes again. The run names are set
 in ``flow/handoff.mk`` (``HANDOFF_SLICE_RUN`` and ``HANDOFF_TOP_RUN``), and must follow the databases.
 
 Open limitations
 ----------------
 
-These are the open items of the README, for runs slice-route-9 and top-route-5. Each has its figure
-in ``signoff/pending``.
+These are the open items of the README, for runs slice-route-11 and top-route-7.
 
-- Setup misses by a few tens of ps: the slice's tracker completion tag into its busy flags
-  (-19.0 ps at 8 endpoints), and at the top slice 4's return lanes into the window (-38.8 ps at 7).
-  Hold misses by 1.1 ps at three scan hops inside the slice. Flat timing gives the same paths.
-- Slew on data nets breaks the 320 ps limit at 24 pins of the slice and 47 of the top at SS.
-- The ECO round that should remove these misses is not yet part of the chain to these views.
+- Release 1.0 (``signoff run --release``) has not been run.
+- The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair,
+  which stopped on an error of the incremental global route with them (runs/fifth_pass.rst).
+- The thinnest margins are the return lanes of slice 4 into the window (+20.5 ps of setup in flat
+  timing) and the dn links' hold (+3.3 ps at FF); a chip that loads the dn pins more than the
+  constraints assume (4 fF) should time them again.
 - Some mutants of the testbench survive, each with a written reason.

@@ -214,6 +214,41 @@ from ``signoff run`` on the routed layout, with extracted wires and propagated c
      - 0
      - 0 router violations, LVS passed, DRC in the sign-off run below
      - not measured again (84.5% in top-route-4, same floorplan)
+   * - slice-route-10
+     - as slice-route-9, built again from an empty build folder by ``make signoff`` (commit 2c48148),
+       with the ECO round of that commit
+     - GDS, ECO round and full sign-off
+     - +4.6 / 0 (sign-off, extracted); -19.0 before the ECO round, as slice-route-9
+     - +7.9 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; 22 pins over the slew limit at FF
+     - 59.3% of the core
+   * - slice-route-11
+     - slice-route-10's routed database with the ECO round's slew step: 13 buffers on the 9 nets
+       over the slew limit on extracted wires
+     - GDS, ECO round and full sign-off
+     - +4.3 / 0 (sign-off, extracted)
+     - +7.9 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; SIGNOFF PASS
+     - 59.3% of the core
+   * - top-route-6
+     - ``mce_top`` on the views of slice-route-10, as top-route-5, built in the same ``make signoff``
+     - GDS, ECO round and full sign-off
+     - +27.3 / 0 (sign-off, extracted); +12.5 before the ECO round
+     - +6.0 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; 6 pins over the slew limit at SS
+     - not measured again
+   * - top-route-7
+     - ``mce_top`` on the views of slice-route-11, with the ECO round's slew step (6 stronger
+       drivers) and setup repair without moves that reconnect pins
+     - GDS, ECO round and full sign-off
+     - +14.3 / 0 (sign-off, extracted); -9.9 before the ECO round
+     - +8.0 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; SIGNOFF PASS
+     - not measured again
 
 Records:
 
@@ -238,3 +273,5 @@ Records:
 - `Clock structure of both levels <clock_closure.rst>`_: the slice's tree with gate copies, the top's
   trunk on M6 and M7, slice-route-9 and top-route-5.
 - `Cell names in the slice's GDS <gds_names.rst>`_: the via name that both levels generated.
+- `Fifth pass <fifth_pass.rst>`_: ``make signoff`` in one go from an empty build folder, slew on
+  extracted wires in the ECO round, slice-route-10 and -11, top-route-6 and -7.
