@@ -259,7 +259,8 @@ Open limitations
 
 These are the open items of the README, for runs slice-route-11 and top-route-7.
 
-- Release 1.0 (``signoff run --release``) has not been run.
+- Release 1.0 is not named: ``signoff run --release`` passes on the slice and has not been run on
+  the top.
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair,
   which stopped on an error of the incremental global route with them (runs/fifth_pass.rst).
 - The thinnest margins are the return lanes of slice 4 into the window (+20.5 ps of setup in flat

@@ -146,6 +146,10 @@ The verdicts of the final runs (``signoff run signoff/mce_slice.toml --record`` 
 The top's run took 42 minutes, 28 of them in drc. Drop at the top: 1.57% on ``VDD`` (at ``u_slice1``)
 and 1.65% on ``VSS`` (at the window memory), against 2%; power 399.5 mW.
 
+``signoff run signoff/mce_slice.toml --release`` on slice-route-11 gave
+``SIGNOFF PASS mce_slice: 30 passed; not applicable: frozen, antenna, levels, faults`` (38 minutes
+on 2 jobs beside the top's run).
+
 Not run in this pass: ``signoff run --release`` on the top, and a second one-go ``make signoff`` on
 the final commit (the final runs were built stage by stage from the one-go run's routed slice, with
-the top synthesised again to the same netlist). SLICE_RELEASE
+the top synthesised again to the same netlist), which release 1.0 needs.

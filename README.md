@@ -80,7 +80,8 @@ Closed:
   `[[fault]]` in signoff/mce_top.toml, all seen to fail on their faults.
 
 Open:
-- Release 1.0 (`signoff run --release`) has not been run.
+- Release 1.0: `signoff run --release` passes on the slice (slice-route-11) and has not been run on
+  the top, and `make signoff` has not run in one go on the final commit; no release is named yet.
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair: with
   them, the repair stopped on GRT-0703 in the incremental global route, and which move causes it was
   not isolated (runs/fifth_pass.rst).
