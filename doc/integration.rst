@@ -259,11 +259,16 @@ Open limitations
 
 These are the open items of the README, for runs slice-route-11 and top-route-7.
 
-- Release 1.0 is not named: ``signoff run --release`` passes on the slice and has not been run on
-  the top.
+- Release 1.0 is commit dff5850 (tag ``v1.0``), whose one-go build reproduced these runs and passed
+  ``signoff run --release`` at both levels (runs/release.rst). The items below are what it leaves
+  open.
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair,
   which stopped on an error of the incremental global route with them (runs/fifth_pass.rst).
 - The thinnest margins are the return lanes of slice 4 into the window (+20.5 ps of setup in flat
   timing) and the dn links' hold (+3.3 ps at FF); a chip that loads the dn pins more than the
   constraints assume (4 fF) should time them again.
 - Some mutants of the testbench survive, each with a written reason.
+- Sign-off reads some things only in part, by its own notes: its DRC runs the deck on a fifth of the
+  die's 10 um windows (331 of 1,652 at the top, 36 of 169 at the slice), its LVS traces metal and
+  vias to the cells' pins with no device extraction, and timing and power through the SRAMs rest on
+  typical-only views. A chip-level DRC and LVS on the merged GDS covers what these leave out.

@@ -275,3 +275,5 @@ Records:
 - `Cell names in the slice's GDS <gds_names.rst>`_: the via name that both levels generated.
 - `Fifth pass <fifth_pass.rst>`_: ``make signoff`` in one go from an empty build folder, slew on
   extracted wires in the ECO round, slice-route-10 and -11, top-route-6 and -7.
+- `Release 1.0 <release.rst>`_: ``make signoff`` in one go from a fresh clone of commit dff5850, and
+  ``signoff run --release`` on both levels.

@@ -17,14 +17,15 @@ the 40 um strip on the west side.
 
 ## Status
 
-Both levels are routed to GDS and signed off: `signoff run` gives SIGNOFF PASS on `mce_slice` and
-on `mce_top`, and the flat top with all eight slices passes every own check. The figures below come
-from runs slice-route-11 and top-route-7 (runs/fifth_pass.rst, runs/runs.rst), built from the files
-of commit 5369a04, whose RTL is that of commit 4d41a13; the ECO script's comments were reworded after
-the runs, with its code unchanged. `make signoff` has run in one go from an empty build folder on
-commit 2c48148 (200.8 minutes, runs/fifth_pass.rst); the final runs were built from that run's routed
-slice onwards, stage by stage. The earlier passes are recorded in runs/first_signoff.rst,
-runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
+Release 1.0 is commit dff5850 (git tag `v1.0`). From a fresh clone of it with an empty build
+folder, `make signoff` ran in one go in 184.1 minutes and passed: both levels to GDS with their ECO
+rounds, the hand-off views, `signoff run` with SIGNOFF PASS on `mce_slice` and on `mce_top`, and
+every own check. `signoff run --release` then gave SIGNOFF PASS on both levels of that build
+(runs/release.rst). The build reproduced runs slice-route-11 and top-route-7 byte for byte, so the
+figures below, which come from those runs (runs/fifth_pass.rst, runs/runs.rst), are the release's;
+every figure printed by the release build equals the one in the table. The earlier passes are
+recorded in runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and
+runs/clock_closure.rst.
 
 RTL freeze is declared at commit 4d41a13: the RTL has not changed since, and coverage runs in CI
 from here on. A later RTL change needs a reason from a report, a review or a failing test, recorded
@@ -61,6 +62,8 @@ Closed:
   at both levels.
 - Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-11) and SIGNOFF PASS on
   `mce_top` (top-route-7), with signoff/pending empty.
+- Release 1.0 (commit dff5850, tag `v1.0`): `make signoff` in one go from a fresh clone, then
+  `signoff run --release` with SIGNOFF PASS on both levels (runs/release.rst).
 - Flat timing of the top with all eight slices passes in both modes at SS and FF; clock insertion
   and skew pass at all three corners (`make flat-timing`, `make clock-skew`).
 - Scan: own swap and stitch at both levels, 19 chains, shift simulated through every chain on the
@@ -79,15 +82,39 @@ Closed:
   SLVT share, slice utilization, scan shift and gate-level latency, each with a planted fault under
   `[[fault]]` in signoff/mce_top.toml, all seen to fail on their faults.
 
-Open:
-- Release 1.0: `signoff run --release` passes on the slice (slice-route-11) and has not been run on
-  the top, and `make signoff` has not run in one go on the final commit; no release is named yet.
+Open, and left open by release 1.0:
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair: with
   them, the repair stopped on GRT-0703 in the incremental global route, and which move causes it was
   not isolated (runs/fifth_pass.rst).
-- Mutant survivors (runs/mutants.rst) as before.
+- Mutant survivors: three at the slice (3, 32, 96) and two at the top (9, 107), each argued in
+  runs/mutants.rst from reading and none answered by a test at the pins.
 - The slice's clock-gate copies take the original gate's enable nets unbuffered; the ECO round
   buffers them afterwards, where the tree script could do it first.
+- The thinnest margins: the return lanes of slice 4 into the window (+20.5 ps of setup in flat
+  timing) and the dn links' hold (+3.3 ps at FF).
+- What sign-off reads only in part, by its own notes (runs/release.rst): drc runs the deck on a fifth
+  of the die's 10 um windows (36 of 169 at the slice, 331 of 1,652 at the top), lvs traces metal to
+  pins with no device extraction, equivalence is compared in functional mode only, paths and power
+  through the SRAMs are estimates from typical-only views, and power leaves out glitches.
+- flow/slice.mk and flow/eco.mk each repeat the KLayout cell-prefix call, and scripts/ci.sh runs the
+  slice's mutants at 8 jobs; neither changes a result.
+
+## Hand-off views
+
+`make handoff` writes every view from the final routed databases of both levels into
+build/handoff/ (doc/integration.rst gives their use). The text views are also committed under
+handoff/, each with a first line naming its generator and runs; sign-off's `rebuilt` check compares
+them with the views built again. The large views are built by the Makefile only.
+
+| view | files | corner or mode | for | committed |
+|---|---|---|---|---|
+| GDS | `mce_top.gds` (eight slices merged in), `mce_slice.gds` | - | chip assembly and its DRC | no |
+| LEF abstract | `mce_top.lef`, `mce_slice.lef` | - | placing the top in the chip, the slice in the top | yes |
+| Liberty | `mce_top_SS.lib`, `_TT`, `_FF`; `mce_slice_SS.lib`, `_TT`, `_FF` | SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C | chip timing: SS setup, FF hold, TT power and clock slew | yes |
+| Verilog netlist | `mce_top.v`, `mce_slice.v` | - | chip netlist and simulation | no |
+| Verilog with supply pins | `mce_top_pg.v`, `mce_slice_pg.v` | - | chip LVS | no |
+| SPEF | `mce_top_SS.spef`, `_TT`, `_FF`; `mce_slice_SS.spef`, `_TT`, `_FF` | each extraction corner of sign-off (one set of rules, three names) | flat chip timing, a slice copy with `read_spef -path u_sliceS` | no |
+| SDC | `mce_top_func.sdc`, `mce_top_shift.sdc`, `mce_slice_func.sdc`, `mce_slice_shift.sdc` | func at 1.0 GHz, shift at 100 MHz | chip timing in each mode, as sign-off reads them | yes |
 
 ## Tools
 
@@ -130,6 +157,7 @@ Other targets:
 | `make pictures`, `make pictures-routed` | layout pictures of the placed and the routed levels |
 | `make -f tb/tb.mk bench`, `make model` | the twelve bench runs locally, and the protocol models |
 
-`make signoff` ran in one go from an empty build folder on commit 2c48148 in 200.8 minutes on this
-machine (15 cores, 8 threads a flow stage), most of it in detailed routing and in the top's sign-off
-run (runs/fifth_pass.rst).
+`make signoff` ran in one go from an empty build folder on commit dff5850 (release 1.0) in 184.1
+minutes on this machine (15 cores, 8 threads a flow stage), most of it in detailed routing and in the
+top's sign-off run; `signoff run --release` took 24.8 minutes on the slice and 54.4 minutes on
+the top after it (runs/release.rst).
