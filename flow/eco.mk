@@ -20,9 +20,7 @@ slice-eco: slice-final
 	  ECO_DB=$(SLICE_RESULTS)/6_routed.odb ECO_SPEF=$(SLICE_RESULTS)/6_routed.spef $(SLICE_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(SLICE_ORFS) do-6_report do-gds && \
-	  klayout -zz -r flow/common/prefix_cells.py -rd in_gds=$(SLICE_RESULTS)/6_final.gds \
-	    -rd out_gds=$(SLICE_RESULTS)/6_final.gds -rd top=mce_slice -rd prefix=mce_slice_ \
-	    -rd kit="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds $(FLOW_HOME)/platforms/asap7/lef/*.lef)")
+	  $(slice_prefix_cells))
 
 # ECO round on the routed top
 # The round writes 6_final again, so it reads a copy of the routed database and its

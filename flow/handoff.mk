@@ -52,6 +52,10 @@ HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE_RESULTS)/,mce_slice.lef mce_sl
   mce_slice_typ.lib mce_slice_fast.lib)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
+# scripts/handoff_repeat.sh runs the writers through another script
+HANDOFF_CONSTRAINTS_SCRIPT ?= $(CURDIR)/flow/common/write_constraints.tcl
+HANDOFF_ABSTRACT_SCRIPT ?= $(CURDIR)/flow/common/write_abstract.tcl
+
 .PHONY: handoff handoff-commit
 
 handoff: $(HANDOFF_VIEWS)
@@ -105,7 +109,7 @@ $(HANDOFF_DIR)/mce_top_%.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_R
 	ABSTRACT_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
 	  ABSTRACT_SDC=$(HANDOFF_WORK)/mce_top_view.sdc \
 	  $(HANDOFF_TOP_ORFS) run FLOW_VARIANT=$* CORNERS=$(call handoff_flow_corner,$*) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	  RUN_SCRIPT=$(HANDOFF_ABSTRACT_SCRIPT) RUN_LOG_NAME_STEM=abstract \
 	  $(if $(filter TT,$*),$(handoff_top_typ_libs)) > $(HANDOFF_WORK)/mce_top_$*.lib.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/mce_top_$*.lib.log; exit 1; }
 	$(call handoff_with_header,/*,*/,$(HANDOFF_WORK)/mce_top/results/asap7/mce_top/$*/mce_top_$(call handoff_flow_corner,$*).lib)
@@ -124,7 +128,7 @@ $(HANDOFF_DIR)/mce_slice_%.sdc: constraints/mce_slice/%.sdc constraints/mce_slic
 	CONSTRAINTS_DB=$(HANDOFF_SLICE_RESULTS)/6_final.odb CONSTRAINTS_SPEF=$(HANDOFF_SLICE_RESULTS)/6_final.spef \
 	  CONSTRAINTS_SDC=$< CONSTRAINTS_OUT=$(HANDOFF_WORK)/mce_slice_$*.sdc \
 	  $(HANDOFF_SLICE_ORFS) run CORNERS="slow typ fast" $(handoff_slice_typ_libs) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/write_constraints.tcl RUN_LOG_NAME_STEM=constraints_$* \
+	  RUN_SCRIPT=$(HANDOFF_CONSTRAINTS_SCRIPT) RUN_LOG_NAME_STEM=constraints_$* \
 	  > $(HANDOFF_WORK)/mce_slice_$*.sdc.log 2>&1 || { tail -20 $(HANDOFF_WORK)/mce_slice_$*.sdc.log; exit 1; }
 	@grep '^constraints:' $(HANDOFF_WORK)/mce_slice_$*.sdc.log
 	$(call handoff_with_header,#,,$(HANDOFF_WORK)/mce_slice_$*.sdc)
@@ -135,7 +139,7 @@ $(HANDOFF_DIR)/mce_top_%.sdc: constraints/mce_top/%.sdc constraints/mce_top/cros
 	CONSTRAINTS_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb CONSTRAINTS_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
 	  CONSTRAINTS_SDC=$< CONSTRAINTS_OUT=$(HANDOFF_WORK)/mce_top_$*.sdc \
 	  $(HANDOFF_TOP_ORFS) run CORNERS="slow typ fast" $(handoff_top_typ_libs) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/write_constraints.tcl RUN_LOG_NAME_STEM=constraints_$* \
+	  RUN_SCRIPT=$(HANDOFF_CONSTRAINTS_SCRIPT) RUN_LOG_NAME_STEM=constraints_$* \
 	  > $(HANDOFF_WORK)/mce_top_$*.sdc.log 2>&1 || { tail -20 $(HANDOFF_WORK)/mce_top_$*.sdc.log; exit 1; }
 	@grep '^constraints:' $(HANDOFF_WORK)/mce_top_$*.sdc.log
 	$(call handoff_with_header,#,,$(HANDOFF_WORK)/mce_top_$*.sdc)

@@ -108,12 +108,14 @@ slice-route: slice-grt
 # Every cell of the slice's GDS that the kit doesn't define takes the prefix
 # mce_slice_, because the top's merge joins cells by name, and its own vias of the
 # same name have other shapes.
+slice_prefix_cells = klayout -zz -r flow/common/prefix_cells.py -rd in_gds=$(SLICE_RESULTS)/6_final.gds \
+  -rd out_gds=$(SLICE_RESULTS)/6_final.gds -rd top=mce_slice -rd prefix=mce_slice_ \
+  -rd kit="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds $(FLOW_HOME)/platforms/asap7/lef/*.lef)"
+
 slice-final: slice-route
 	$(call slice_stage,final,$(SLICE_FINAL_INPUTS),\
 	  $(SLICE_ORFS) do-finish do-gds && \
-	  klayout -zz -r flow/common/prefix_cells.py -rd in_gds=$(SLICE_RESULTS)/6_final.gds \
-	    -rd out_gds=$(SLICE_RESULTS)/6_final.gds -rd top=mce_slice -rd prefix=mce_slice_ \
-	    -rd kit="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds $(FLOW_HOME)/platforms/asap7/lef/*.lef)")
+	  $(slice_prefix_cells))
 
 # Views of the routed slice after its ECO round, slow, typical and fast, for the top
 slice-views: slice-eco
