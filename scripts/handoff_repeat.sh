@@ -7,7 +7,9 @@
 #                                        which must fail
 #
 # Each view is written three times: twice as make handoff writes it, and once with the
-# corners and the Liberty files of each corner read in reverse order.
+# Liberty files of each corner read in reverse order. The corners keep their order,
+# because the timer's arrivals at the second and third corner of a session depend on
+# the first (runs/release.rst).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,13 +67,14 @@ slice_views() {
   done
   for corner in $slice_corners; do
     local work=$out/$order.work/mce_slice_views
+    local typ=()
+    [ "$corner" = typ ] && typ=("TYP_LIB_FILES=$typ_libs")
     REPEAT_ABSTRACT_WRITER=$abstract_writer \
       ABSTRACT_DB=$slice_results/6_final.odb ABSTRACT_SPEF=$slice_results/6_final.spef \
       ABSTRACT_SDC=constraints/mce_slice/func.sdc \
       make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/mce_slice/config.mk" \
       WORK_HOME="$work" NUM_CORES=4 run FLOW_VARIANT="$corner" CORNERS="$corner" \
-      RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=abstract_$corner \
-      $([ "$corner" = typ ] && echo "TYP_LIB_FILES=$typ_libs") > "$out/$order.slice_$corner.log" 2>&1 ||
+      RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=abstract_$corner "${typ[@]}" > "$out/$order.slice_$corner.log" 2>&1 ||
       { tail -20 "$out/$order.slice_$corner.log"; return 1; }
     cp "$work/results/asap7/mce_slice/$corner/mce_slice_$corner.lib" "$out/$order/mce_slice_$corner.lib"
     cp "$work/results/asap7/mce_slice/$corner/mce_slice.lef" "$out/$order/mce_slice_$corner.lef"
