@@ -1,6 +1,5 @@
-# Runs a view writer with the corners, and the Liberty files of each corner, read in reverse order
+# Runs a view writer with the Liberty files of each corner read in reverse order
 
-set ::env(CORNERS) [lreverse $::env(CORNERS)]
 foreach corner $::env(CORNERS) {
   set key "[string toupper $corner]_LIB_FILES"
   set ::env($key) [lreverse $::env($key)]
