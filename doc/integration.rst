@@ -207,9 +207,22 @@ Every file sets 30 ps of setup and 10 ps of hold uncertainty, 5% OCV on cells an
 SRAMs, whose views are typical only. Note that the port delays count from one register's clock pin
 (``-reference_pin``), which the constraints pick as the register nearest the level's mean clock
 arrival. Sign-off picks it in each corner's session, and the written files fix the register nearest
-the mean at all three corners together, so port paths come out a few ps apart. Read back in sta on
+the mean at all three corners together, so port paths come out a few ps apart. The files are written
+in one session with SS, TT and FF loaded in that order, and in such a session the timer gives the
+slice's mean arrival at TT and FF 2.3 and 4.9 ps below a session with that corner alone (and other
+figures with the corners in another order). The register is nearest the mean at SS, and timed at
+each corner alone it is 0.25 ps from the mean at TT and 0.54 ps at FF. Read back in sta on
 top-route-4, ``mce_top_func.sdc`` gives a worst setup slack of -7.1 ps at SS and a worst hold slack of
 -7.4 ps at FF, where sign-off's own reading gives -4.4 ps and -6.3 ps, both on port paths.
+
+The SRAM derates name the cell with the library left open (``[get_lib_cells {*/fakeram7_256x34}]``),
+so a timer that holds one library per corner finds them under any library name. Written with the
+library named, as release 1.0 wrote them, a library called ``fakeram7_256x34_ss0p63v100c`` matched
+nothing, the timer warned and the SRAM arcs lost their extra 5% (runs/release.rst). The files come out
+the same from every build. ``scripts/handoff_repeat.sh`` writes every text view again in sessions of
+its own and with each corner's Liberty files read in reverse order, and compares them. The SDCs
+stay equal. The slice's Liberty views do not when the files are reversed, because the timing model
+follows the first library read, and the flow always reads the standard cells first.
 
 The files name the top's own pins, and a chip-level run reads them with the block as the current
 instance. The sources, with the reason for each exception, are in ``constraints/``.
@@ -259,9 +272,14 @@ Open limitations
 
 These are the open items of the README, for runs slice-route-11 and top-route-7.
 
-- Release 1.0 is commit dff5850 (tag ``v1.0``), whose one-go build reproduced these runs and passed
-  ``signoff run --release`` at both levels (runs/release.rst). The items below are what it leaves
-  open.
+- Release 1.0.1 is commit 802dfb2, whose one-go build reproduced these runs and passed
+  ``signoff run --release`` at both levels (runs/release.rst). It replaces release 1.0 (commit
+  dff5850) for the hand-off views, whose SDC wrote the SRAM derates in an order that changed from
+  build to build. The items below are what it leaves open.
+- The SDCs' port budgets count from a register chosen in one session with SS, TT and FF loaded, where
+  the timer's TT and FF clock arrivals are a few ps off those of a session with that corner alone
+  (runs/release.rst). For the slice, the chosen register is still within 0.02, 0.25 and 0.54 ps of
+  the mean at SS, TT and FF when each corner is timed alone. The top was not measured.
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair,
   which stopped on an error of the incremental global route with them (runs/fifth_pass.rst).
 - The thinnest margins are the return lanes of slice 4 into the window (+20.5 ps of setup in flat

@@ -1,13 +1,266 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit dff5850 (git tag ``v1.0``). From a fresh clone of that commit with an empty
-build folder, ``make signoff`` ran once, in one go, and then ``signoff run --release`` ran on both
+Each release is named by its commit. Git tags do not travel with the branch, so none is relied on.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 802dfb2. It has the layout of release 1.0 and replaces it for the hand-off
+views. From a fresh clone of that commit with an empty build folder, ``make signoff`` ran once, in
+one go, and then ``signoff run --release`` ran on both levels against that build.
+
+Why 1.0 was replaced
+~~~~~~~~~~~~~~~~~~~~
+
+A second clean build of release 1.0, on a machine of the same kind, came out with the same layout
+and the same figures, but the slice's ``rebuilt`` check failed, so the top's ``levels`` failed with
+it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mce_slice (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+The whole difference was the order of the SRAM derates in ``mce_slice_func.sdc`` and
+``mce_slice_shift.sdc``. The timer's ``write_sdc`` walks its library cell derates in a map keyed by
+the cell's address (OpenSTA's ``WriteSdc::writeDeratings`` over ``Sdc::cell_derating_factors_``, a
+``std::map<const LibertyCell*, ...>``), and the addresses change from one session to the next. The
+writing session loads SS, TT and FF, and each corner reads the SRAMs' typical Liberty again (the timer
+warns ``STA-1140 library fakeram7_256x34 already exists``), so ``*/fakeram*`` in the source
+constraints matched three copies of each SRAM cell and the file held each pair of derates three
+times, nine pairs in the slice and three in the top. In the failing build one of the 256x34's three
+pairs had moved:
+
+.. code-block:: text
+
+   6345a6346,6347
+   > set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
+   > set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
+   6350,6351d6351
+   < set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
+   < set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
+
+The top's three pairs are identical lines, so its order could not show.
+
+The release 1.0 form named the library, ``[get_lib_cells {fakeram7_256x34/fakeram7_256x34}]``. A
+chip team's timer resolves it only where its SRAM library has exactly that name. We read the slice's
+SDC in sta with the SS libraries alone (``scripts/handoff_sdc_probe.tcl`` on the slice's netlist
+from the release build before its ECO round, without parasitics, so the figures serve only the
+comparison). We also read it with the three SRAM libraries renamed ``..._ss0p63v100c``. The 256x34's
+clock to ``rd_out`` arc came out as follows:
+
+=================================== =========== ======================== ===================
+SRAM library names                  SDC         warnings                 arc delay
+=================================== =========== ======================== ===================
+as in the kit                       release 1.0 none                     239.80 ps
+as in the kit                       1.0.1       none                     239.80 ps
+renamed                             release 1.0 18 of ``STA-0353``       228.90 ps
+renamed                             1.0.1       none                     239.80 ps
+renamed                             no derates  none                     228.90 ps
+=================================== =========== ======================== ===================
+
+With the old form and a renamed library, the SRAMs lose their extra 5% and keep only the global 5%.
+
+The fix
+~~~~~~~
+
+``flow/common/write_constraints.tcl`` now takes the timer's output and writes each library cell
+derate once for each setting and cell name, sorted, with the library left open:
+
+.. code-block:: text
+
+   set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {*/fakeram7_256x34}]
+   set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {*/fakeram7_256x34}]
+
+It stops if two copies of a cell carry different values, or if a line names library cells in any
+other form. The slice's files now hold three pairs and the top's one. The committed SDCs of both
+levels were written by the new writer's code from release 1.0's files, and the release build's
+``rebuilt`` check found them equal to the views it wrote from the databases.
+
+The other sections of ``write_sdc`` that follow addresses are pin clock uncertainty, net and instance
+derates, voltages, minimum pulse widths, latch borrow limits and capacitance limits (OpenSTA's
+``WriteSdc.cc``, read in full in one 2025 copy and mostly in a 2026 copy). None of them occurs in
+these files. Exceptions are sorted, and ties fall back to address order only between exceptions with
+the same points, which these files do not have. ``write_timing_model`` walks clock edges and output
+pins in address order, and ``write_abstract_lef`` walks the obstruction layers so. Each Liberty view
+is written in a session with one corner, and the LEF's layers come from one page of the database, so
+neither showed a difference in the runs below. Both are still exposed in principle.
+
+Repeat check
+~~~~~~~~~~~~
+
+``scripts/handoff_repeat.sh`` writes every committed text view again from the final databases, in
+sessions of its own. It writes each view twice as ``make handoff`` does, and once with the Liberty
+files of each corner read in reverse order (``flow/common/reverse_libraries.tcl``). It compares the
+copies with each other and the first with the built view. On the release build (21.5 minutes,
+two views at a time), every SDC, the top's three Liberty views and both levels' LEF came out equal
+in all three sessions, and so did the slice's Liberty written twice in the flow's order. The slice's
+Liberty written with the files reversed did not:
+
+.. code-block:: text
+
+   equal      build/handoff_repeat/reversed/mce_slice_func.sdc
+   equal      build/handoff_repeat/reversed/mce_top_func.sdc
+   equal      build/handoff_repeat/reversed/mce_top_SS.lib
+   DIFFERENT  build/handoff_repeat/reversed/mce_slice_slow.lib
+   5c5
+   <   capacitive_load_unit (1,fF);
+   ---
+   >   capacitive_load_unit (1,pF);
+   handoff_repeat: 3 different
+
+Reversed, the first file that the session reads is an SRAM's typical Liberty, and the timing model
+takes that library's units (ns, pF, uA) and its nominal conditions (25 C, 0.70 V). Its numbers
+change too, so it is a different model and not just other units. For example, the hold value of
+``bc_in_valid`` is 147.2 ps in one file and -3.50 ns in the other, and its capacitance 2.97 fF and
+2.00 pF. The top's views did not show this, because reversed its first file is the slice's own
+Liberty, which has the units of the standard cells. A probe that reversed the files and then moved
+the standard cell libraries to the front gave the built slow and fast views byte for byte. So the
+writer depends on which library comes first, and the flow always puts the standard cells first.
+Every build writes the same Liberty, but the writer does not fix that order itself. The check stays
+in with this miss listed. The fix, which reads the standard cell libraries first in the view writers
+whatever order they are given in, changes a build input and is left to the next release.
+
+With ``--fault`` it writes the slice's functional SDC with release 1.0's writer
+(``tests/cases/handoff/write_constraints_1_0.tcl``) and fails:
+
+.. code-block:: text
+
+   DIFFERENT  build/handoff_repeat.fault/second/mce_slice_func.sdc
+   6352,6353d6351
+   < set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+   DIFFERENT  build/handoff_repeat.fault/reversed/mce_slice_func.sdc
+   6337a6338,6339
+   > set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
+   handoff_repeat: 2 different
+
+The old writer changed its order even between two sessions with the same inputs.
+
+Corner order
+~~~~~~~~~~~~
+
+The repeat check keeps the corners in the order SS, TT, FF, because their order changes the file.
+A first draft of the check also reversed the corners. The slice's ``-reference_pin`` then moved
+from ``u_line_buffer.g_header[40].stored[3]$_DFF_P_/CLK`` to ``g_header[34].stored[29]``, and
+nothing else in the file changed. ``scripts/corner_order_probe.sh`` measures the slice's mean clock
+arrival in sessions with each corner alone and with three corners in three orders:
+
+=================== ========== ========== ========== ====================================
+corners, in order   SS (ps)    TT (ps)    FF (ps)    reference register
+=================== ========== ========== ========== ====================================
+SS alone            226.28                           ``g_header[25].stored[40]``
+TT alone                       182.94                ``g_header[46].stored[37]``
+FF alone                                  160.31     ``g_header[22].stored[36]``
+SS, TT, FF          226.28     180.62     155.44     ``g_header[40].stored[3]``
+TT, SS, FF          229.53     182.94     157.36     ``g_header[50].stored[3]``
+FF, TT, SS          234.33     186.53     160.31     ``g_header[34].stored[29]``
+=================== ========== ========== ========== ====================================
+
+The first corner of a session matches its session alone, and the others move by up to 8 ps. This is
+the timer's behaviour with several corners loaded. It is the same effect that the slice's views
+avoid by writing each corner in a session of its own. The hand-off SDC's register is therefore the
+one nearest the mean at SS. At TT and FF it is chosen on arrivals 2.3 and 4.9 ps off. With
+``PROBE_REFERENCE`` set to it, the same probe puts it +0.02, -0.25 and -0.54 ps from the mean at SS, TT
+and FF, each corner timed alone. The top's register was not measured. The release leaves this open,
+because choosing the register from one-corner sessions changes the hand-off SDCs and the port paths
+that a chip team times. The flow's own stages also load SS and FF together, so
+their FF figures carry the same offset. Sign-off's hold check passes on its own reading.
+
+``make signoff`` in one go
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``time make signoff`` in a fresh clone of commit 802dfb2 with an empty build folder, on this machine
+(15 cores, 47 GB, 8 threads for each flow stage), started at 14:21:26 UTC on 2026-12-24. Other runs
+shared the machine for part of the time: CI on a clean clone (14:45 to 15:07), the repeat check and
+the probes above, a build of release 1.0's commit at ``nice 10`` from 16:17, and the slice's release
+run from 16:38. The times of the parts come from the stage stamps and the logs:
+
+=============================== ==============================================================
+part                            time
+=============================== ==============================================================
+slice, synthesis to GDS         40.5 min (global routing 7.9 min, detailed routing 19.9 min)
+slice ECO round and views       13.6 min
+top, synthesis to GDS           41.0 min (placement 9.7 min, detailed routing 17.3 min)
+top ECO round                   12.8 min
+hand-off views                  4.9 min
+``signoff run``, slice          13.7 min (``-j 8``)
+``signoff run``, top            52.8 min (``-j 8``)
+own checks                      19.3 min
+whole run                       198.6 min, exit status 0
+=============================== ==============================================================
+
+Verdicts, as ``scripts/signoff.sh`` printed them:
+
+.. code-block:: text
+
+   PASS  signoff_mce_slice
+   PASS  signoff_mce_top
+   PASS  floorplan-check-slice
+   PASS  floorplan-check-top
+   PASS  slice-utilization
+   PASS  slvt-share
+   PASS  flat-timing
+   PASS  clock-skew
+   PASS  scan-shift
+   PASS  gate-latency
+   0 failed
+
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS mce_top: 31 passed; not applicable: lock, frozen, antenna
+
+``lock`` is not applicable here because the clone stands alone, with no copy of the specification's
+limits beside it. The limits files in the clone are those of the working checkout, where the lock
+compares equal. Release 1.0's runs counted it as passed, hence 30 and 32 there.
+
+The twelve text views that ``make handoff`` wrote equal the committed copies under handoff/
+(``cmp`` on each file, and sign-off's ``rebuilt`` at both levels). The slice's routed ``6_final.def``
+has the MD5 sum 9530b5c546b0777e10f02e380ea4be33 and the top's 691b0adc75f5dc23175e2b1d399ac035. A
+build of release 1.0's commit dff5850 in another fresh clone (``make slice-views top-eco``) gave the
+slice the same sum. XX top def
+
+Every figure that sign-off and the own checks printed equals release 1.0's: slice setup +4.3 ps and
+hold +7.9 ps, top setup +14.3 ps and hold +8.0 ps, flat func setup +6.7 ps and hold +3.3 ps, flat
+shift +287.0 ps and +5.8 ps, insertion 561.8 / 458.4 / 404.5 ps and skew 84.7 / 78.1 / 74.8 ps over
+69,758 sinks, slice 47.5 mW and top 399.5 mW, drop 0.47% and 1.65%, clock pin slew 41.6 ps
+(slice) and 36.5 ps (top), slice utilization 59.3%, SLVT 10.3% / 8.7% / 10.1%, 69,799 scan flops
+on 19 chains, latencies 10 and 7 cycles, 32 GB/s. The slice's sign-off gives its mean clock arrival
+as 226.28, 182.94 and 160.31 ps at SS, TT and FF, the figures of the one-corner sessions above.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/mce_slice.toml --release -j 4 --out build/signoff/mce_slice.release`` started
+at 16:38, once the slice's sign-off in ``make signoff`` had ended, beside the top's, and took 26.4
+minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 1574 s
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+XX top release
+
+The other two items
+~~~~~~~~~~~~~~~~~~~
+
+The KLayout cell-prefix call of the slice's GDS is defined once in ``flow/slice.mk``
+(``slice_prefix_cells``), and ``slice-final`` and ``slice-eco`` both use it. The GDS and layout are
+unchanged. The stage commands' text changed, so their stamps differ from release 1.0's.
+``scripts/ci.sh`` still runs the slice's mutants at 8 jobs after the flows. That was left as it
+stands, because a change to when or how widely the mutants run changes which proofs finish in
+time.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit dff5850. Release 1.0.1 replaces it for the hand-off views (above). From a
+fresh clone of that commit with an empty build folder, ``make signoff`` ran once, in one go, and then ``signoff run --release`` ran on both
 levels against that build. Nothing was built or edited between the steps. The commit that records
 this run changes only README.md, doc/integration.rst and files under runs/.
 
 ``make signoff`` in one go
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``time make signoff`` on this machine (15 cores, 47 GB, 8 threads for each flow stage), started at
 01:29:52 UTC on 2026-12-24. Other sign-off runs shared the machine for part of the time (see below).
@@ -72,7 +325,7 @@ write / completion latency      10 / 7 cycles on the final netlists; 32 GB/s
 =============================== ========================================================
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/mce_slice.toml --release -j 4 --out build/signoff/mce_slice.release`` started
 once the slice's sign-off in ``make signoff`` had ended, beside the top's, and took 24.8 minutes:
@@ -96,7 +349,7 @@ Earlier, while the build ran, the same command on the build folder of top-route-
 minutes) gave ``SIGNOFF PASS mce_top: 32 passed; not applicable: frozen, antenna``.
 
 What the checks read, and what they left out
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's notes in these runs, which the release leaves as they are:
 

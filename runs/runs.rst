@@ -275,5 +275,6 @@ Records:
 - `Cell names in the slice's GDS <gds_names.rst>`_: the via name that both levels generated.
 - `Fifth pass <fifth_pass.rst>`_: ``make signoff`` in one go from an empty build folder, slew on
   extracted wires in the ECO round, slice-route-10 and -11, top-route-6 and -7.
-- `Release 1.0 <release.rst>`_: ``make signoff`` in one go from a fresh clone of commit dff5850, and
-  ``signoff run --release`` on both levels.
+- `Releases <release.rst>`_: releases 1.0 (commit dff5850) and 1.0.1 (commit 802dfb2), each by
+  ``make signoff`` in one go from a fresh clone and ``signoff run --release`` on both levels; the
+  hand-off SDC's derate order, the repeat check of the hand-off views and the corner order probe.

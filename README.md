@@ -17,39 +17,52 @@ the 40 um strip on the west side.
 
 ## Status
 
-Release 1.0 is commit dff5850 (git tag `v1.0`). From a fresh clone of it with an empty build
-folder, `make signoff` ran in one go in 184.1 minutes and passed: both levels to GDS with their ECO
-rounds, the hand-off views, `signoff run` with SIGNOFF PASS on `mce_slice` and on `mce_top`, and
-every own check. `signoff run --release` then gave SIGNOFF PASS on both levels of that build
-(runs/release.rst). The build reproduced runs slice-route-11 and top-route-7 byte for byte, so the
-figures below, which come from those runs (runs/fifth_pass.rst, runs/runs.rst), are the release's;
-every figure printed by the release build equals the one in the table. The earlier passes are
-recorded in runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and
-runs/clock_closure.rst.
+Release 1.0.1 is the current release. It has the layout of release 1.0 and replaces it for the
+hand-off views. Release 1.0's SDC writer wrote the SRAM derates in an order that changed from one
+build to the next, so a clean build of 1.0 signed off only where the order came out as committed.
+Release 1.0.1 writes them in a fixed order, once for each SRAM cell and with the library left open,
+so that a timer holding one library per corner finds them (runs/release.rst).
+
+| release | commit | date | what changed | signed off by |
+|---|---|---|---|---|
+| 1.0 | dff5850 | 2026-12-24 | first release | `make signoff` in one go from a fresh clone and `signoff run --release` on both levels (runs/release.rst, release 1.0) |
+| 1.0.1 | 802dfb2 | 2026-12-24 | hand-off SDC written in a fixed order; layout and figures of 1.0 | the same on commit 802dfb2 (runs/release.rst, release 1.0.1) |
+
+A release is named by its commit in this list. Git tags do not travel with the branch, so none is
+relied on.
+
+From a fresh clone of commit 802dfb2 with an empty build folder, `make signoff` ran in one go in
+198.6 minutes and passed: both levels to GDS with their ECO rounds, the hand-off views, `signoff run`
+with SIGNOFF PASS on `mce_slice` and on `mce_top`, and every own check. `signoff run --release` then
+gave SIGNOFF PASS on both levels of that build (runs/release.rst). The slice's routed `6_final.def`
+is byte for byte that of a build of release 1.0's commit, and every figure that the build printed
+equals release 1.0's, so the figures below come from runs slice-route-11 and top-route-7
+(runs/fifth_pass.rst, runs/runs.rst) and hold for both releases. The earlier passes are recorded in
+runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
 
 RTL freeze is declared at commit 4d41a13: the RTL has not changed since, and coverage runs in CI
 from here on. A later RTL change needs a reason from a report, a review or a failing test, recorded
 in runs/. The bench changed after the freeze, in commit cf25fd9, where three scoreboard faults found
 at seeds outside the twelve runs were mended (runs/bench.rst).
 
-| target | bound | measured | run |
-|---|---|---|---|
-| main clock, setup at SS | 1.0 GHz, slack at least 0 | slice +4.3 ps, top +14.3 ps, flat +6.7 ps | slice-route-11, top-route-7 (sign-off); `make flat-timing` |
-| hold at FF | slack at least 0 | slice +7.9 ps, top +8.0 ps, flat +3.3 ps | the same |
-| scan shift at 100 MHz | slack at least 0 | flat setup +287.0 ps, hold +5.8 ps; sign-off shift mode passes at both levels | the same |
-| clock insertion, pin to any flop or SRAM | at most 600 ps | 561.8 ps at SS, 458.4 ps at TT, 404.5 ps at FF | `make clock-skew`, top-route-7 |
-| clock skew across both levels | at most 100 ps | 84.7 ps at SS, 78.1 ps at TT, 74.8 ps at FF | the same |
-| slice's own insertion | at most 250 ps at SS (clock budget) | 226.3 ps at SS, spread 67.6 ps | sign-off of slice-route-11 |
-| clock pin slew | at most 60 ps at TT | slice 41.6 ps, top passes | sign-off clocks |
-| port budgets: upstream 450 ps, downstream 400 ps, APB 45% | as stated | constrained as stated; sign-off's budget checks pass | top-route-7 |
-| starting utilization of a slice | 53% | 51.9% at the floorplan, 59.3% routed | slice-route-11, `make slice-utilization` |
-| SLVT share | at most 25% of cells | 10.1% (top's own logic 8.7%) | `make slvt-share`, top-route-7 |
-| static drop | at most 3%, 1% in a slice and 2% in the top | slice 0.47% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | sign-off ir |
-| write latency | at most 12 cycles | 10 cycles on the final netlists | `make gate-latency`, top-route-7 |
-| completion latency | at most 10 cycles | 7 cycles on the final netlists | the same |
-| write throughput | at least 32.0 GB/s | 32.00 GB/s | bench, test=workload |
-| scan chains | every flop on a chain, shift passes | 19 chains, all 69,799 scan flops, shift passes | `make scan-shift`, top-route-7 |
-| coverage | 90% of lines and branches | 100% at both levels, one exclusion at the top | signoff coverage |
+| target | bound | release 1.0 | release 1.0.1 | run |
+|---|---|---|---|---|
+| main clock, setup at SS | 1.0 GHz, slack at least 0 | slice +4.3 ps, top +14.3 ps, flat +6.7 ps | slice +4.3 ps, top +14.3 ps, flat +6.7 ps | slice-route-11, top-route-7 (sign-off); `make flat-timing` |
+| hold at FF | slack at least 0 | slice +7.9 ps, top +8.0 ps, flat +3.3 ps | slice +7.9 ps, top +8.0 ps, flat +3.3 ps | the same |
+| scan shift at 100 MHz | slack at least 0 | flat setup +287.0 ps, hold +5.8 ps; sign-off shift mode passes at both levels | flat setup +287.0 ps, hold +5.8 ps; sign-off shift mode passes at both levels | the same |
+| clock insertion, pin to any flop or SRAM | at most 600 ps | 561.8 ps at SS, 458.4 ps at TT, 404.5 ps at FF | 561.8 ps at SS, 458.4 ps at TT, 404.5 ps at FF | `make clock-skew`, top-route-7 |
+| clock skew across both levels | at most 100 ps | 84.7 ps at SS, 78.1 ps at TT, 74.8 ps at FF | 84.7 ps at SS, 78.1 ps at TT, 74.8 ps at FF | the same |
+| slice's own insertion | at most 250 ps at SS (clock budget) | 226.3 ps at SS, spread 67.6 ps | 226.3 ps at SS, spread 67.6 ps | sign-off of slice-route-11 |
+| clock pin slew | at most 60 ps at TT | slice 41.6 ps, top passes | slice 41.6 ps, top passes | sign-off clocks |
+| port budgets: upstream 450 ps, downstream 400 ps, APB 45% | as stated | constrained as stated; sign-off's budget checks pass | constrained as stated; sign-off's budget checks pass | top-route-7 |
+| starting utilization of a slice | 53% | 51.9% at the floorplan, 59.3% routed | 51.9% at the floorplan, 59.3% routed | slice-route-11, `make slice-utilization` |
+| SLVT share | at most 25% of cells | 10.1% (top's own logic 8.7%) | 10.1% (top's own logic 8.7%) | `make slvt-share`, top-route-7 |
+| static drop | at most 3%, 1% in a slice and 2% in the top | slice 0.47% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | slice 0.47% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | sign-off ir |
+| write latency | at most 12 cycles | 10 cycles on the final netlists | 10 cycles on the final netlists | `make gate-latency`, top-route-7 |
+| completion latency | at most 10 cycles | 7 cycles on the final netlists | 7 cycles on the final netlists | the same |
+| write throughput | at least 32.0 GB/s | 32.00 GB/s | 32.00 GB/s | bench, test=workload |
+| scan chains | every flop on a chain, shift passes | 19 chains, all 69,799 scan flops, shift passes | 19 chains, all 69,799 scan flops, shift passes | `make scan-shift`, top-route-7 |
+| coverage | 90% of lines and branches | 100% at both levels, one exclusion at the top | 100% at both levels, one exclusion at the top | signoff coverage |
 
 Closed:
 - Specification (doc/specification.rst, with the clock budget), interface specification
@@ -62,8 +75,11 @@ Closed:
   at both levels.
 - Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-11) and SIGNOFF PASS on
   `mce_top` (top-route-7), with signoff/pending empty.
-- Release 1.0 (commit dff5850, tag `v1.0`): `make signoff` in one go from a fresh clone, then
-  `signoff run --release` with SIGNOFF PASS on both levels (runs/release.rst).
+- Releases 1.0 (commit dff5850) and 1.0.1 (commit 802dfb2): each by `make signoff` in one go from a
+  fresh clone, then `signoff run --release` with SIGNOFF PASS on both levels (runs/release.rst).
+- Hand-off views come out the same from every build: `scripts/handoff_repeat.sh` writes the text
+  views again in sessions of their own and with each corner's Liberty files in reverse order, and
+  fails on release 1.0's SDC writer (`--fault`).
 - Flat timing of the top with all eight slices passes in both modes at SS and FF; clock insertion
   and skew pass at all three corners (`make flat-timing`, `make clock-skew`).
 - Scan: own swap and stitch at both levels, 19 chains, shift simulated through every chain on the
@@ -82,7 +98,7 @@ Closed:
   SLVT share, slice utilization, scan shift and gate-level latency, each with a planted fault under
   `[[fault]]` in signoff/mce_top.toml, all seen to fail on their faults.
 
-Open, and left open by release 1.0:
+Open, and left open by release 1.0.1:
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair: with
   them, the repair stopped on GRT-0703 in the incremental global route, and which move causes it was
   not isolated (runs/fifth_pass.rst).
@@ -96,8 +112,21 @@ Open, and left open by release 1.0:
   of the die's 10 um windows (36 of 169 at the slice, 331 of 1,652 at the top), lvs traces metal to
   pins with no device extraction, equivalence is compared in functional mode only, paths and power
   through the SRAMs are estimates from typical-only views, and power leaves out glitches.
-- flow/slice.mk and flow/eco.mk each repeat the KLayout cell-prefix call, and scripts/ci.sh runs the
-  slice's mutants at 8 jobs; neither changes a result.
+- The hand-off SDC's port budgets count from the register nearest the mean clock arrival in one
+  session with SS, TT and FF loaded. In such a session the timer's TT and FF arrivals are 2.3 and
+  4.9 ps off those of a session with that corner alone, and another corner order picks another
+  register (runs/release.rst, corner order). The slice's register is within 0.54 ps of the mean
+  at every corner timed alone; the top's was not measured. The flow's stages, which load SS and FF
+  together, carry the same offset at FF.
+- `scripts/handoff_repeat.sh` fails on the slice's Liberty views written with each corner's files in
+  reverse order. The timing model takes its units, nominal conditions and numbers from whichever
+  library is read first, and reversed, that is an SRAM's typical Liberty. The flow always reads the
+  standard cells first, so every build writes the same views (the check's other 39 comparisons are
+  equal). The fix, which reads the standard cells first in the view writers, changes a build input
+  and is left to the next release (runs/release.rst, repeat check).
+- The timer also writes Liberty clock edges and output pins, and the LEF's obstruction layers, in
+  address order. No run has shown a difference, but the writers give no guarantee.
+- scripts/ci.sh runs the slice's mutants at 8 jobs after the flows; it was left as it stands.
 
 ## Hand-off views
 
@@ -151,13 +180,16 @@ Other targets:
 | `make scan-shift`, `make gate-latency` | shift through every chain, and the workload's latencies, on the final netlists |
 | `make slice-eco`, `make top-eco` | an ECO round on the routed database (flow/eco.mk); slice-views and sign-off take its output |
 | `make handoff`, `make handoff-commit` | hand-off views of both levels from the final databases into build/handoff (doc/integration.rst), and the text views copied to handoff/ |
+| `bash scripts/handoff_repeat.sh` | writes the text hand-off views again from the final databases, twice and with each corner's Liberty files reversed, and compares them; `--fault` runs release 1.0's SDC writer, which fails |
+| `bash scripts/corner_order_probe.sh` | the slice's mean clock arrival and reference register with each corner alone and with the corners in three orders |
 | `python3 scripts/bus_layers.py` | routed length of each bus by layer, from a level's final DEF (doc/bus_plan.rst) |
 | `make levels-picture` | the picture above, from both levels' final databases |
 | `make bump-sources` | writes signoff/mce_top.bumps.toml, the bump feed points of the top's drop run |
 | `make pictures`, `make pictures-routed` | layout pictures of the placed and the routed levels |
 | `make -f tb/tb.mk bench`, `make model` | the twelve bench runs locally, and the protocol models |
 
-`make signoff` ran in one go from an empty build folder on commit dff5850 (release 1.0) in 184.1
-minutes on this machine (15 cores, 8 threads a flow stage), most of it in detailed routing and in the
-top's sign-off run; `signoff run --release` took 24.8 minutes on the slice and 54.4 minutes on
-the top after it (runs/release.rst).
+`make signoff` ran in one go from an empty build folder on commit 802dfb2 (release 1.0.1) in 198.6
+minutes on this machine (15 cores, 8 threads a flow stage, with other runs beside it), most of it in
+detailed routing and in the top's sign-off run; `signoff run --release` took 26.4 minutes on the
+slice and XX minutes on the top after it (runs/release.rst). The repeat check of the hand-off views
+(`scripts/handoff_repeat.sh`, about 22 minutes) runs outside `make signoff`.
