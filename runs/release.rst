@@ -164,7 +164,8 @@ one nearest the mean at SS. At TT and FF it is chosen on arrivals 2.3 and 4.9 ps
 and FF, each corner timed alone. The top's register was not measured. The release leaves this open,
 because choosing the register from one-corner sessions changes the hand-off SDCs and the port paths
 that a chip team times. The flow's own stages also load SS and FF together, so
-their FF figures carry the same offset. Sign-off's hold check passes on its own reading.
+their FF figures are likely off in the same way, which was not measured. Sign-off times each corner
+on its own (its mean arrivals equal the one-corner figures above), and its hold check passes.
 
 ``make signoff`` in one go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,8 +216,9 @@ compares equal. Release 1.0's runs counted it as passed, hence 30 and 32 there.
 The twelve text views that ``make handoff`` wrote equal the committed copies under handoff/
 (``cmp`` on each file, and sign-off's ``rebuilt`` at both levels). The slice's routed ``6_final.def``
 has the MD5 sum 9530b5c546b0777e10f02e380ea4be33 and the top's 691b0adc75f5dc23175e2b1d399ac035. A
-build of release 1.0's commit dff5850 in another fresh clone (``make slice-views top-eco``) gave the
-slice the same sum. XX top def
+build of release 1.0's commit dff5850 in another fresh clone (``nice -n 10 make slice-views
+top-eco``, 138.6 minutes beside the other runs, exit status 0) gave both levels the same sums, so
+the layout is that of release 1.0 and release 1.0 still builds from its commit.
 
 Every figure that sign-off and the own checks printed equals release 1.0's: slice setup +4.3 ps and
 hold +7.9 ps, top setup +14.3 ps and hold +8.0 ps, flat func setup +6.7 ps and hold +3.3 ps, flat
@@ -239,7 +241,24 @@ minutes:
    PASS  mutants      2 of 2 items passed, 1574 s
    SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-XX top release
+``signoff run signoff/mce_top.toml --release -j 8 --out build/signoff/mce_top.release`` started at
+17:27, once the top's sign-off in ``make signoff`` had ended, beside the own checks and the build of
+release 1.0's commit, and took 51.0 minutes (drc 41.6 minutes of it):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1638 s
+   PASS  drc          3 of 3 items passed, 2497 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 555 s
+   SIGNOFF PASS mce_top: 31 passed; not applicable: lock, frozen, antenna
+
+Sign-off's notes, on what its checks read only in part, are those of release 1.0 (below).
+
+The commits after 802dfb2 change no input of the build: the repeat check's mending (the typical
+corner's Liberty list passed as one word, and the corners kept in their order), the probes, and the
+records.
 
 The other two items
 ~~~~~~~~~~~~~~~~~~~

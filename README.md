@@ -34,8 +34,8 @@ relied on.
 From a fresh clone of commit 802dfb2 with an empty build folder, `make signoff` ran in one go in
 198.6 minutes and passed: both levels to GDS with their ECO rounds, the hand-off views, `signoff run`
 with SIGNOFF PASS on `mce_slice` and on `mce_top`, and every own check. `signoff run --release` then
-gave SIGNOFF PASS on both levels of that build (runs/release.rst). The slice's routed `6_final.def`
-is byte for byte that of a build of release 1.0's commit, and every figure that the build printed
+gave SIGNOFF PASS on both levels of that build (runs/release.rst). The routed `6_final.def` of both
+levels is byte for byte that of a build of release 1.0's commit made beside it, and every figure that the build printed
 equals release 1.0's, so the figures below come from runs slice-route-11 and top-route-7
 (runs/fifth_pass.rst, runs/runs.rst) and hold for both releases. The earlier passes are recorded in
 runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
@@ -116,8 +116,9 @@ Open, and left open by release 1.0.1:
   session with SS, TT and FF loaded. In such a session the timer's TT and FF arrivals are 2.3 and
   4.9 ps off those of a session with that corner alone, and another corner order picks another
   register (runs/release.rst, corner order). The slice's register is within 0.54 ps of the mean
-  at every corner timed alone; the top's was not measured. The flow's stages, which load SS and FF
-  together, carry the same offset at FF.
+  at every corner timed alone; the top's was not measured. The flow's stages also load SS and FF
+  together, so their FF figures are likely off in the same way (not measured); sign-off times each
+  corner on its own.
 - `scripts/handoff_repeat.sh` fails on the slice's Liberty views written with each corner's files in
   reverse order. The timing model takes its units, nominal conditions and numbers from whichever
   library is read first, and reversed, that is an SRAM's typical Liberty. The flow always reads the
@@ -191,5 +192,5 @@ Other targets:
 `make signoff` ran in one go from an empty build folder on commit 802dfb2 (release 1.0.1) in 198.6
 minutes on this machine (15 cores, 8 threads a flow stage, with other runs beside it), most of it in
 detailed routing and in the top's sign-off run; `signoff run --release` took 26.4 minutes on the
-slice and XX minutes on the top after it (runs/release.rst). The repeat check of the hand-off views
+slice and 51.0 minutes on the top (runs/release.rst). The repeat check of the hand-off views
 (`scripts/handoff_repeat.sh`, about 22 minutes) runs outside `make signoff`.
