@@ -4,7 +4,10 @@ Shelton-MCE design review
 Before design work started, the engine's architecture was reviewed against its requirements. Each
 fault had to be shown by a concrete case worked through the design step by step, and the budgets were
 computed again from scratch. Rows DR1 to DR9 come from that review. Rows RR1 to RR5 come from a second
-review of the revised architecture. Every fix is part of the specification or the interface
+review of the revised architecture. Rows PR1 to PR9 come from a review of the SRAM clock gates of
+release 1.1, made before the change was built by a reviewer with no part in it, who had the
+specification and the change. Its timing figures were substitutions on release 1.0.1's routed slice,
+not a rebuilt tree, and it ran no simulation or flow. Every fix is part of the specification or the interface
 specification. The last column names the testbench run, or the flow or sign-off run, that covers the
 case.
 
@@ -171,3 +174,69 @@ case.
        takes a completion in the cycle after it arrives, and a tag issued on a new credit is busy two
        cycles after the credit at the earliest, so the RTL was safe already.
      - message model (``make model``), murphi (the counterexample as a directed case)
+   * - PR1
+     - An SRAM's read data, writes and a read during a write, with reset, the cycle after reset and
+       back-to-back accesses, compared with the ungated design. Every consumer takes read data in the
+       cycle after its access, and a write or a read happens only on an edge with ``ce_in`` high, which
+       the gate passes.
+     - none
+     - None needed.
+     - bench runs, gatesim
+   * - PR2
+     - After an idle cycle the ungated model drove X onto the read data, which caught a consumer that
+       read a cycle late. With the gate there is no edge and the last word stays, so such a fault is
+       caught only when the cycle in between is an access.
+     - minor
+     - The wrappers say that read data holds through idle cycles. No assertion was added, since the
+       bench is the released one.
+     - none
+   * - PR3
+     - The gate's enable is captured by its latch, which is transparent while the clock is low, so a
+       glitch on the enable never reaches the gated clock. The enable must settle 39 to 48 ps (ICGx5,
+       SS) before the rising edge, and the gate's own delay into the 25 fF pin is 44 to 47 ps at SS, not
+       the 25 to 35 ps first quoted. The enable paths keep over 200 ps of slack.
+     - none
+     - The figure is corrected in the power record.
+     - sign-off ``slack``
+   * - PR4
+     - With the gate at ICGx5 in the place of a ``BUFx12f`` leaf, the tag table's clock pin comes about
+       17 ps later at SS (259 to about 276 ps) and becomes the slice's latest sink. The slice's spread
+       goes from 67.6 to about 80 ps against its 70 ps share, skew over both levels to about 97 ps, and
+       the gate ladder cannot bring it back, since ICGx5 is its top.
+     - serious
+     - SRAM gates start at ICGx8DC, which is about 2 ps slower than ``BUFx12f`` at that load, and are
+       sized toward the median leaf on a ladder of their own (ICGx4, ICGx5, ICGx6p67DC, ICGx8DC).
+     - slice clock stage log, ``make clock-skew`` at SS, TT and FF, sign-off ``clocks`` and ``slack``
+   * - PR5
+     - An ICGx3 on an SRAM clock pin gives 59 to 66 ps of slew at TT against the bar of 60 ps.
+     - minor
+     - The SRAM gate ladder starts at ICGx4.
+     - sign-off ``clocks``
+   * - PR6
+     - Scan shift and capture. In shift ``scan_en`` opens the gate and the SRAM is clocked every cycle,
+       as before. In capture the SRAM clock follows the functional enable. No flop is added, so the
+       chains are unchanged.
+     - none
+     - None needed.
+     - scan shift check, sign-off ``structure``
+   * - PR7
+     - The saving is what the SRAM views count, since they charge every clock edge. A real memory that
+       gates its own clock on its enable would save only about 10 uW a macro. The figure also rests on
+       the workload's mix of masks. With one write every two cycles to every slice the line buffers are
+       enabled in every cycle, and the saving falls to about 1.3 to 2.7 mW a slice.
+     - minor
+     - The power record says so, and marks the saving as one on the views at the sign-off workload.
+     - sign-off ``power`` and ``goals``
+   * - PR8
+     - Equivalence and coverage are unaffected. A mutant that holds an SRAM gate's enable or test input
+       at 1 changes only what the SRAM does in idle cycles, so no functional test catches it. It counts
+       as a survivor unless sign-off's analysis sets it aside in time.
+     - minor
+     - The mutant draw is recorded with the sign-off runs.
+     - sign-off ``mutants``
+   * - PR9
+     - The specification said that SRAM clock pins hang on the register tree directly, and the tree
+       script's comment said that each SRAM has a leaf of its own.
+     - minor
+     - Both are updated.
+     - document review

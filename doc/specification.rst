@@ -324,6 +324,14 @@ Each macro has all its pins on its left edge, on M4, and its inputs need about 5
 corners, so room for about five hold buffers is left at each input. The macros' clock pins hang on the
 register tree, not on a separate macro tree.
 
+Each slice SRAM's wrapper puts a clock gate in front of the macro's clock pin, open in cycles with an
+access (the wrapper's ``enable``, which also drives ``ce_in``) and in scan shift. The macro views
+charge 1.345 pJ on every clock edge, so an ungated macro costs 2.7 mW whether or not it is accessed.
+The gate stands beside the clock pin and takes the place of the macro's leaf buffer in the slice's
+tree, so the gated pin is a sink of the register tree like any other. Read data then holds through
+idle cycles, and every consumer takes it in the cycle after its access. The window memory is accessed
+in about two cycles of three and is not gated.
+
 Floorplan
 ---------
 

@@ -69,6 +69,7 @@ module mce_line_buffer
   // memories
   mce_sram_64x256 u_line_low (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write || read),
     .write(write),
     .address(write ? write_line : head_line),
@@ -78,6 +79,7 @@ module mce_line_buffer
 
   mce_sram_64x256 u_line_high (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write || read),
     .write(write),
     .address(write ? write_line : head_line),

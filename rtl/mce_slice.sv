@@ -164,6 +164,7 @@ module mce_slice
   mce_translate u_translate (
     .clk(clk),
     .rst_n(local_rst_n),
+    .scan_en(scan_en),
     .slot_write(slot_write),
     .slot_group(bc_out_group),
     .slot_offset(bc_out_offset),
@@ -243,6 +244,7 @@ module mce_slice
   mce_tracker u_tracker (
     .clk(clk),
     .rst_n(local_rst_n),
+    .scan_en(scan_en),
     .issue(issue),
     .issued(issued),
     .issued_tag(issued_tag),

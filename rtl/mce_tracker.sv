@@ -9,6 +9,7 @@ module mce_tracker
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // issue pipeline
   input  logic issue,
@@ -251,6 +252,7 @@ module mce_tracker
 
   mce_sram_256x34 u_tag_table (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(table_write || table_read),
     .write(table_write),
     .address(table_write ? tail_tag : table_read_tag),

@@ -4,6 +4,7 @@ module mce_translate
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // write slot at the station
   input  logic slot_write,
@@ -42,6 +43,7 @@ module mce_translate
   // arbitration beyond this select.
   mce_sram_32x46 u_base (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(slot_write || cfg_enable),
     .write(cfg_write),
     .address(slot_write ? slot_group : cfg_group),

@@ -6,6 +6,12 @@ synth = "build/flow/mce_slice/results/asap7/mce_slice/base/1_2_yosys.v"
 odb = "build/flow/mce_slice/results/asap7/mce_slice/base/6_final.odb"
 gds = "build/flow/mce_slice/results/asap7/mce_slice/base/6_final.gds"
 
+# Slice power at the workload. With the top's own 15.5 mW and the window memory's 4.0 mW
+# estimate, eight slices at 42.5 mW keep the block within its 359.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 42.5
+
 # port budgets, as constraints/mce_slice/port_budgets.tcl gives them; every pin, the clock
 # too, is driven by a BUFx4
 [[timing.port]]

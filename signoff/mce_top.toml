@@ -6,6 +6,11 @@ synth = "build/flow/mce_top/results/asap7/mce_top/base/1_2_yosys.v"
 odb = "build/flow/mce_top/results/asap7/mce_top/base/6_final.odb"
 gds = "build/flow/mce_top/results/asap7/mce_top/base/6_final.gds"
 
+# Block power at the workload, at most 90% of release 1.0's 399.5 mW
+[[goal]]
+figure = "power_mw"
+max = 359.5
+
 # Every pin, the clocks too, is driven by a BUFx4. Ports that the specification gives no
 # budget take the downstream links' 400 ps, and the scan pins take it in the functional mode.
 [[timing.port]]

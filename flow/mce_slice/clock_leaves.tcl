@@ -38,6 +38,9 @@ proc clock_resize_leaves {estimate {passes 3}} {
   # Larger leaves load the taps, whose other leaves then come later.
   set buffer_ladder {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
   set gate_ladder {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  # An SRAM's gate stays at ICGx4 or above, since an ICGx3 on its pin breaks the
+  # clock slew bar at TT.
+  set sram_gate_ladder {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
   set leaf_insts {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clk_leaf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -51,7 +54,15 @@ proc clock_resize_leaves {estimate {passes 3}} {
     set resized 0
     foreach inst $leaf_insts arrival $arrivals {
       set master [[$inst getMaster] getName]
-      set ladder [expr {[string match ICG* $master] ? $gate_ladder : $buffer_ladder}]
+      set ladder $buffer_ladder
+      if {[string match ICG* $master]} {
+        set ladder $gate_ladder
+        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+          if {[$sink isInputSignal] && [[$sink getInst] isBlock]} {
+            set ladder $sram_gate_ladder
+          }
+        }
+      }
       set size [lsearch $ladder $master]
       if {$size < 0} {
         continue

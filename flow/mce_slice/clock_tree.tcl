@@ -17,6 +17,7 @@ set sram_leaf_master BUFx12f_ASAP7_75t_SL
 set branch_master BUFx16f_ASAP7_75t_SL
 set trunk_master BUFx24_ASAP7_75t_SL
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set ::clock_delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 
 # fanouts, and the widest leaf (half perimeter of its sinks' box, um)
@@ -162,7 +163,7 @@ if {[info exists ::clock_root_spot]} {
 }
 
 # leaves
-# Each SRAM clock pin (25 fF) has a leaf of its own.
+# An SRAM whose clock is not gated gets a leaf of its own (25 fF pin).
 set leaves {}
 foreach group [clock_split_span $free_sinks $leaf_size $leaf_span] {
   lappend leaves [clock_buffer clk_leaf $leaf_master $group]
@@ -175,9 +176,34 @@ foreach sink $sram_sinks {
 # its gate at its centroid, with the gate's enable and test inputs. The gate itself
 # takes the first group.
 set gate_copies 0
+set sram_gates 0
 foreach gate $gates {
   $gate swapMaster $gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
+
+  # An SRAM's gate drives its clock pin alone. It stands beside the pin and takes the
+  # place of the SRAM's own leaf buffer. It starts at ICGx8DC, whose delay into the pin
+  # is close to the BUFx12f leaf's, since an ICGx5 there came 17 ps later at SS.
+  set macro_pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins]} {
+    if {[llength [$gated_net getITerms]] != 2} {
+      utl::error FLW 963 "clock: [$gate getName] drives an SRAM and other pins"
+    }
+    $gate swapMaster $sram_gate_master
+    $gate setLocation {*}[clock_spot {*}[lrange [clock_node [lindex $macro_pins 0]] 0 1]]
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    lappend leaves [clock_node $clock_pin]
+    incr sram_gates
+    continue
+  }
+
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -231,7 +257,7 @@ set input [clock_buffer clk_pin $trunk_master $roots $pin_spot]
 [lindex $input 2] disconnect
 [lindex $input 2] connect $port_net
 set pin_buffers [list [[lindex $input 2] getInst]]
-puts "clock: [llength $free_sinks] free-running flops, [llength $sram_sinks] SRAMs, [llength $gates] gates with $gate_copies copies, [llength $leaves] leaves, $::clock_buffer_count tree cells"
+puts "clock: [llength $free_sinks] free-running flops, [llength $sram_sinks] free-running SRAMs, $sram_gates SRAM gates, [llength $gates] gates with $gate_copies copies, [llength $leaves] leaves, $::clock_buffer_count tree cells"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

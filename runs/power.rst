@@ -1,0 +1,180 @@
+Power at the sign-off workload
+==============================
+
+Sign-off computes power on the final netlist with its extracted wires, at the typical corner, with the
+activity of a simulation of the workload run (``test=workload``, 7,421.6 ns at 1 GHz). The top counts
+each slice instance at the slice's own sign-off figure, adds the window memory's estimate of 4.0 mW,
+and adds the specification's SRAM estimates in the slice (8.0 mW for each line buffer half, 4.0 mW for
+the tag table, 2.0 mW for the base table, 22.0 mW in all). No change in the design moves those
+estimates. The tables below come from ``scripts/power_report.py``, which reads a sign-off run's
+``power/instances.tsv``, its activity file and its report:
+
+.. code-block:: text
+
+   python3 scripts/power_report.py build/signoff/mce_slice --level slice
+   python3 scripts/power_report.py build/signoff/mce_top --level top
+
+Release 1.0.1
+-------------
+
+The figures are those of the sign-off run in the release build of release 1.0.1 (commit 802dfb2),
+which equal release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - eight slices, 47.50 mW each
+     - 380.0
+   * - top's own cells, the window SRAM's view included
+     - 15.5
+   * - window SRAM estimate
+     - 4.0
+   * - block
+     - 399.5
+
+One slice draws 47.50 mW, of which 22.0 mW are the SRAM estimates. The other 25.50 mW divide by kind
+as follows.
+
+.. code-block:: text
+
+   kind                cells  dynamic  leakage  total
+   SRAM views          4      11.01    0.516    11.53
+   clock tree buffers  418    6.40     0.019    6.42
+   flip-flops          7865   4.14     0.022    4.16
+   repair buffers      9093   1.79     0.008    1.80
+   clock gates         1008   0.76     0.045    0.80
+   logic               16391  0.75     0.031    0.78
+
+The top's own 15.53 mW divide as follows.
+
+.. code-block:: text
+
+   kind                cells  dynamic  leakage  total
+   flip-flops          6895   4.47     0.019    4.49
+   clock tree buffers  279    3.86     0.011    3.88
+   SRAM views          1      2.71     0.129    2.84
+   repair buffers      10039  2.18     0.008    2.19
+   logic               15737  1.59     0.031    1.63
+   clock gates         287    0.50     0.014    0.51
+
+Repair buffers are the flow's hold, slew and placement buffers. Logic cells keep no unit name after
+flat synthesis, so only flip-flops and clock gates can be split by unit.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+Each SRAM view charges 1.345 pJ on every rising and every falling edge of its clock pin, with or
+without an access (its Liberty gives ``internal_power`` on ``clk`` with no condition). That is 2.69 mW
+a macro at 1 GHz, and it is what these views count. A real memory whose power follows its enable would
+show much less of it, so most of the saving below is a saving against these views. The share of the
+workload with ``ce_in`` high is the share of cycles with an access.
+
+.. code-block:: text
+
+   instance                           macro            ce_in  clock  internal  leakage  total
+   u_line_buffer.u_line_high.u_macro  fakeram7_64x256  0.363  1.000  2.697     0.129    2.954
+   u_line_buffer.u_line_low.u_macro   fakeram7_64x256  0.363  1.000  2.697     0.129    2.887
+   u_tracker.u_tag_table.u_macro      fakeram7_256x34  0.238  1.000  2.699     0.129    2.842
+   u_translate.u_base.u_macro         fakeram_32x46    0.182  1.000  2.695     0.129    2.847
+   u_window_mem.u_macro (top)         fakeram7_256x32  0.674  1.000  2.699     0.129    2.837
+
+Flip-flops that load a new value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ticks are rising clock edges at a flop's clock pin per flop and ns. A flop behind an open clock gate
+ticks too. The last share is the output's toggles over the ticks, so it counts the ticks in which a
+flop took a value other than the one it held.
+
+.. code-block:: text
+
+   slice          flops  flop mW  ticks  new value  gates  gate mW
+   u_tracker      1818   2.32     1.00   1.1%       0      0.00
+   u_line_buffer  4572   0.61     0.04   5.7%       917    0.57
+   u_station      630    0.55     0.46   30.6%      32     0.11
+   u_dn_write     586    0.33     0.21   37.6%      59     0.13
+   u_translate    126    0.18     1.00   10.5%      0      0.00
+   u_cfg          118    0.15     1.00   0.0%       0      0.00
+
+   top            flops  flop mW  ticks  new value  gates  gate mW
+   u_window       1373   1.75     1.00   1.4%       0      0.00
+   u_up_write_in  2666   1.10     0.24   14.6%      140    0.21
+   u_bcast_out    1174   1.05     0.38   38.3%      75     0.26
+   u_read_hold    1029   0.21     0.16   0.9%       54     0.04
+   u_apb_bridge   519    0.21     0.32   0.1%       18     0.01
+   u_cpl_out      130    0.17     1.00   5.6%       0      0.00
+
+The line buffer's header queue, the stations and the output registers are gated already. The
+tracker's tag flags (busy, stale, done, error and lost for 256 tags) and the window's pending masks
+tick in every cycle and load a new value in about one tick in a hundred.
+
+Clock tree by level
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   slice level       cells  mW    cells used
+   clk_pin           1      0.03  1 BUFx24_SL
+   clk_stem          4      0.11  4 BUFx24_SL
+   clk_root          13     0.32  13 BUFx24_SL
+   clk_spine         49     0.81  49 BUFx16f_SL
+   clk_tap           194    3.31  194 BUFx16f_SL
+   clk_delay         4      0.02  4 BUFx4_SL
+   clk_leaf          153    1.83  5 BUFx12_SL, 63 BUFx12f_SL, 85 BUFx8_SL
+   gates and copies  1008   0.80  478 ICGx3_SL, 530 ICGx5_SL
+
+   top level         cells  mW    cells used
+   clk_trunk         5      0.09  5 BUFx16f_SL
+   clk_h             4      0.08  4 BUFx16f_SL
+   clk_column        4      0.06  4 BUFx16f_SL
+   clk_slices        4      0.03  1 BUFx16f_SL, 3 BUFx4_SL
+   clk_stem          2      0.05  2 BUFx24_SL
+   clk_root          5      0.12  5 BUFx24_SL
+   clk_spine         19     0.32  19 BUFx16f_SL
+   clk_tap           74     1.25  74 BUFx16f_SL
+   clk_leaf          153    1.87  99 BUFx12_SL, 18 BUFx12f_SL, 36 BUFx8_SL
+   clkbuf            9      0.01  9 BUFx8_L (pclk)
+   gates and copies  287    0.51  25 ICGx3_SL, 9 ICGx4_SL, 253 ICGx5_SL
+
+The slice's taps drive the leaves and the 1,008 gate copies, six to a tap, so the tap level carries
+more than half of the tree's power.
+
+Levers
+------
+
+The target is 359.5 mW, 40.0 mW below release 1.0. Each slice milliwatt counts eight times. The
+estimates below were made from the tables above before anything was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate
+     - built
+   * - A clock gate in each slice SRAM wrapper, open in cycles with an access. The gate takes the place
+       of the SRAM's leaf buffer. Saved per macro is 2.69 mW times the share of cycles without an
+       access, less a gate's few microwatts.
+     - 1.71 + 1.71 + 2.05 + 2.20 = 7.7 mW a slice, 61 mW for the block
+     - yes
+   * - The same gate on the top's window SRAM, which is accessed in 67% of cycles
+     - 0.9 mW
+     - no, small
+   * - Enables on the tracker's tag flags, gated in groups of tags, so that the 1,280 flag flops tick
+       only when a tag of their group changes
+     - about 2 mW of flop power and some of the tap level a slice, about 16 mW for the block
+     - no, the SRAM gates reach the target alone
+   * - Enables on the window's pending masks and error flags in the top
+     - about 1.5 mW
+     - no
+   * - Taps of the slice tree one size down (``BUFx12f`` for ``BUFx16f``)
+     - about 1 mW a slice, with later arrivals that the top's tree must follow
+     - no
+   * - Leakage, by Vt swaps
+     - under 0.5 mW a slice (leakage is 0.64 mW)
+     - no
+
+The SRAM gates alone are estimated to take the block to about 338 mW, 21 mW under the target, and they
+move nothing but the SRAM clock pins and four leaves of the slice's tree. The other levers change
+registers in the tracker and the window or the tree's upper levels, which touches timing that
+release 1.0 closed with a few picoseconds to spare, so they are left for a later release.
