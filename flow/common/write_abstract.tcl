@@ -7,6 +7,28 @@
 # would count its driver into every arc.
 
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# The timing model takes its units, nominal conditions and tables from the first library
+# read, so the kit's standard cells go ahead of the SRAMs' and the slice's views
+# whatever order a caller gives.
+foreach corner $::env(CORNERS) {
+  set key "[string toupper $corner]_LIB_FILES"
+  set cells {}
+  set macros {}
+  foreach file $::env($key) {
+    if {[string match asap7sc7p5t_* [file tail $file]]} {
+      lappend cells $file
+    } else {
+      lappend macros $file
+    }
+  }
+  if {![llength $cells]} {
+    error "abstract: no standard-cell library among the $corner files"
+  }
+  set ::env($key) [concat $cells $macros]
+}
+unset corner key cells macros file
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_DB)
 set corner [lindex $::env(CORNERS) 0]
