@@ -29,6 +29,13 @@ set leaf_span 36
 set tap_fanout 6
 set spine_fanout 4
 set root_fanout 4
+# The widest group of roots under one stem (half perimeter, um). One stem of the slice
+# once spanned 90 um to a lone root in the west, and that root's registers came 40 ps
+# after the others once routed. A level that builds its own tree can set its own span.
+set stem_span 70
+if {[info exists ::clock_stem_span]} {
+  set stem_span $::clock_stem_span
+}
 
 set ::clock_macro_boxes {}
 foreach inst [$block getInsts] {
@@ -250,7 +257,20 @@ foreach gate $gates {
 set taps [clock_level clk_tap $branch_master $leaves $tap_fanout]
 set spines [clock_level clk_spine $branch_master $taps $spine_fanout]
 set roots [clock_level clk_root $trunk_master $spines $root_fanout]
-set roots [clock_level clk_stem $trunk_master $roots $root_fanout]
+
+# Stems take compact groups of roots. A root that stands alone far from the others gets a
+# stem halfway between the pin and itself, so that its wire is split like the others'.
+set stems {}
+foreach group [clock_split_span $roots $root_fanout $stem_span] {
+  if {[llength $group] == 1} {
+    lassign [lindex $group 0] root_x root_y
+    set middle [list [expr {([lindex $pin_spot 0] + $root_x) / 2}] [expr {([lindex $pin_spot 1] + $root_y) / 2}]]
+    lappend stems [clock_buffer clk_stem $trunk_master $group $middle]
+  } else {
+    lappend stems [clock_buffer clk_stem $trunk_master $group]
+  }
+}
+set roots $stems
 
 # pin buffer
 set input [clock_buffer clk_pin $trunk_master $roots $pin_spot]

@@ -26,6 +26,9 @@ set port_box [[lindex [[$block findNet clk] getBTerms] 0] getBBox]
 set ::clock_root_spot [list [expr {([$port_box xMin] + [$port_box xMax]) / 2 + 24 * $dbu}] \
   [expr {round([tcl::mathop::+ {*}$channel_ys] / double([llength $channel_ys]))}]]
 
+# The strip's roots stand in one tall column, and its stems keep their groups of four.
+set ::clock_stem_span 10000
+
 # The builder clocks the window memory on a leaf of its own.
 set ::sram_clock_pins {}
 source [file join [file dirname [info script]] .. mce_slice clock_tree.tcl]
