@@ -37,6 +37,14 @@ if {[info exists ::clock_stem_span]} {
   set stem_span $::clock_stem_span
 }
 
+# Tree cells keep 2.7 um off the SRAMs. The grid's straps stop 2 um short of them, so
+# the ground rail of the first row below an SRAM has no via of its own, and a root
+# buffer there once showed 20 mV of drop. A level that builds its own tree can set its
+# own distance (nm).
+if {![info exists ::clock_macro_halo]} {
+  set ::clock_macro_halo 2700
+}
+
 set ::clock_macro_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
@@ -46,7 +54,7 @@ foreach inst [$block getInsts] {
 
 # A spot in the core for a tree cell near (x, y), pushed off the macros.
 proc clock_spot {x y} {
-  set halo 1500
+  set halo $::clock_macro_halo
   foreach box $::clock_macro_boxes {
     set x0 [expr {[$box xMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]

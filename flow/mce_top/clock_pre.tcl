@@ -27,7 +27,9 @@ set ::clock_root_spot [list [expr {([$port_box xMin] + [$port_box xMax]) / 2 + 2
   [expr {round([tcl::mathop::+ {*}$channel_ys] / double([llength $channel_ys]))}]]
 
 # The strip's roots stand in one tall column, and its stems keep their groups of four.
+# Tree cells keep 1.5 um off the slices and the window memory, as before.
 set ::clock_stem_span 10000
+set ::clock_macro_halo 1500
 
 # The builder clocks the window memory on a leaf of its own.
 set ::sram_clock_pins {}
