@@ -178,3 +178,51 @@ The SRAM gates alone are estimated to take the block to about 338 mW, 21 mW unde
 move nothing but the SRAM clock pins and four leaves of the slice's tree. The other levers change
 registers in the tracker and the window or the tree's upper levels, which touches timing that
 release 1.0 closed with a few picoseconds to spare, so they are left for a later release.
+
+First build with the SRAM gates (slice-route-12)
+------------------------------------------------
+
+The slice was built from the new RTL to the ECO round, and sign-off ran on it alone. Power came out
+as estimated. The four SRAM views fell from 11.53 to 3.80 mW, each now charging only in its access
+cycles, and the slice from 47.50 to 39.76 mW (7.74 mW less). With the top's own 15.5 mW and the
+window's 4.0 mW estimate, eight such slices give a block of about 337.6 mW.
+
+.. code-block:: text
+
+   instance                           macro            ce_in  clock  internal  leakage  total
+   u_line_buffer.u_line_high.u_macro  fakeram7_64x256  0.363  0.363  0.984     0.129    1.222
+   u_line_buffer.u_line_low.u_macro   fakeram7_64x256  0.363  0.363  0.984     0.129    1.163
+   u_tracker.u_tag_table.u_macro      fakeram7_256x34  0.238  0.238  0.650     0.129    0.784
+   u_translate.u_base.u_macro         fakeram_32x46    0.182  0.182  0.494     0.129    0.627
+
+The build did not close, for two reasons that had nothing to do with the gates themselves.
+
+The new netlist placed differently, and the tree builder, which groups roots under stems by count
+alone, put a root in the far west under a stem that stood among three roots in the east. That stem's
+net spanned 90 um (44 fF and 3.4 kOhm in the extracted wires, against 10 to 12 fF for the other
+stems), and the west root's registers came about 40 ps after the rest. The placement estimate had shown
+that branch as early, so the stage's balancing did not see it. Once routed, the slice's registers
+arrived from 231 to 316 ps at SS (late arrivals, 85 ps apart, where release 1.0.1's spread was 67.6 ps), and sign-off missed setup
+on one output port and three tracker flags:
+
+.. code-block:: text
+
+   FAIL  slack  fail output_setup/func/SS: -0.028443 ns (at least 0), u_station.rt_out_lanes[2]$_SDFF_PN0_/QN to rt_out_lanes[2]
+                fail setup/func/SS: -0.017124 ns (at least 0), u_dn_write.issued_tag[0]$_DFFE_PP_/QN to u_tracker.group_first[7][0]$_SDFF_PP0_/D
+
+The stems now take groups of roots at most 70 um across (half perimeter), and a root left alone gets a
+stem halfway between the pin buffer and itself. The slice then has six stems in place of four, and its
+leaves at global route spread from 222 to 260 ps (median 242) in place of 240 to 307 ps (median 265).
+
+The same tree put a root buffer, a stem and a delay buffer in the first row under the east line
+buffer half, and the static drop on VSS reached 20.2 mV (2.9%) against the slice's 1%:
+
+.. code-block:: text
+
+   FAIL  ir  fail drop/VSS: 2.8929 % (at most 1), 20.2 mV at clk_root_418 (100.17, 78.3)
+
+The grid's straps stop 2 um short of each SRAM, so the ground rail at y = 78.3 um, which lies 2.05 um
+under the SRAM, has no via between x = 88 and 127 um and is fed along the rail from the west. In
+release 1.0.1 only fillers and small cells stood there, at 1.3 mV. Tree cells now keep 2.7 um off
+the SRAMs, which puts them two rows further down. The rail itself is unchanged, since a change to the
+grid would start the slice again from the floorplan.
