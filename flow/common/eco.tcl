@@ -76,13 +76,6 @@ foreach pin [slew_violators] {
 set slew_nets [dict keys $slew_nets]
 puts "eco: [llength $slew_nets] nets over the slew limit on extracted wires"
 
-# Nets that repair touches lose their extracted wires and are estimated from
-# placement. Every other net keeps its SPEF.
-est::set_parasitics_src placement
-
-remove_fillers
-global_route -start_incremental
-
 # state before repair
 set masters {}
 set origins {}
@@ -106,6 +99,108 @@ foreach net [$block getNets] {
     dict set net_pins_before [$net getName] [net_pins $net]
   }
 }
+
+# Driver sizing on extracted wires
+# The second round (ECO_SKEW = 1, ECO_SETUP_REPAIR = 0) reads the first round's
+# routed and extracted result. Buffers and inverters on the paths still short of
+# 10 ps of setup slack are sized up here, before any net loses its extracted
+# wires, so that each new size is timed on the wires it will drive. In the slice's
+# first build with the SRAM gates and the split stems, setup repair's placement
+# estimates read 36 ps better than the rerouted result, and 17 paths from one
+# register still failed by up to 19.8 ps after the first round; two drivers of
+# that register's fanout tree (an RVT BUFx16f and a BUFx3 with 23 loads) sized
+# here took them to +19.3 ps, the same figure once their nets were routed again.
+# Each cell tries the larger drives of its kind in its own and the SLVT flavour,
+# and keeps the one that most improves the worst setup slack of the paths it is
+# on, with no new hold miss at the fast corner. The resized cells' nets are routed
+# again below, like those of any changed cell.
+set sized 0
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+  set size_target 10.0
+  proc ends_slack {ends} {
+    set worst 1e9
+    foreach end $ends {
+      foreach path [find_timing_paths -scenes slow -path_delay max -to $end] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    return $worst
+  }
+  set size_tried {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -scenes slow -path_delay max -slack_max $size_target \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[regexp {^(BUF|INV)x} [get_property $cell ref_name]] && ![dict exists $size_tried $name]} {
+          dict set cells $name 1
+        }
+      }
+    }
+    if {![dict size $cells]} {
+      break
+    }
+    foreach name [dict keys $cells] {
+      dict set size_tried $name 1
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size flat vt]} {
+        continue
+      }
+      set ends {}
+      foreach path [find_timing_paths -scenes slow -path_delay max -through [get_pins $name/Y] \
+                      -slack_max $size_target -group_path_count 20 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+      }
+      if {![llength $ends]} {
+        continue
+      }
+      set base [ends_slack $ends]
+      set hold_base [worst_slack -min -scene fast]
+      set best [list $master $base]
+      foreach bigger {2 3 4 5 6 8 10 12 16} {
+        if {$bigger < $size} {
+          continue
+        }
+        foreach f [lsort -unique [list $flat f ""]] {
+          foreach v [lsort -unique [list $vt SL]] {
+            set candidate ${kind}x${bigger}${f}_ASAP7_75t_$v
+            if {$candidate eq $master || [get_lib_cells -quiet $candidate] eq ""} {
+              continue
+            }
+            replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+            set slack [ends_slack $ends]
+            set hold [worst_slack -min -scene fast]
+            if {$slack > [lindex $best 1] + 0.5 && $hold >= min($hold_base, $::env(HOLD_SLACK_MARGIN))} {
+              set best [list $candidate $slack]
+            }
+          }
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells [lindex $best 0]] 0]
+      if {[lindex $best 0] ne $master} {
+        incr sized
+        puts "eco: size: $name $master to [lindex $best 0], worst slack of its paths\
+          [format %.1f $base] to [format %.1f [lindex $best 1]] ps"
+      }
+    }
+  }
+  puts "eco: size: $sized cells sized up"
+  eco_report sized
+}
+
+# Nets that repair touches lose their extracted wires and are estimated from
+# placement. Every other net keeps its SPEF.
+est::set_parasitics_src placement
+
+remove_fillers
+global_route -start_incremental
 
 # Each net over the slew limit on its extracted wires gets buffers of its own: its
 # loads are split into groups of at most 24 by place (k-means), and a buffer at
@@ -255,6 +350,163 @@ foreach name $slew_nets {
 }
 puts "eco: $slew_buffers buffers and $slew_drivers stronger drivers on [llength $slew_nets] nets over the slew limit"
 
+# Useful skew
+# Also in the second round only, after the sizing: a register that launches a path
+# still short of 10 ps of setup slack may take its clock from an earlier leaf
+# within 30 um, and one that captures it from a later leaf. A move is kept only
+# if, read again after it, the register keeps 100 ps of setup slack on its inputs
+# (launch) or 30 ps on its outputs (capture), and the hold margin on its other
+# side at the fast corner. Scan-in pins are left out of the hold check, since the
+# hold repair below buffers them. Moved clock pins are timed on placement
+# estimates until routed, which read 5 to 8 ps early in the slice's trials; there,
+# moves alone took the worst slack from -19.8 to between -6.4 and -2.9 ps, and the
+# sizing above made them unnecessary. Leaves are the tree's own buffers named
+# clk_leaf_* that clock only registers; a level without them (the top) moves
+# nothing.
+set skew_moves 0
+set skew_regs {}
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+  set skew_radius 30.0
+  set skew_min_gain 3.0
+  set skew_target 10.0
+  proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+  }
+  # worst slack of the paths into or out of a register, scan-in pins aside
+  # Each search frees the path ends of the one before, so each is read at once.
+  proc register_slack {cell side corner min_max} {
+    set worst 1e9
+    if {$side eq "in"} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[string match */SI [get_full_name $pin]] || [string match */CLK [get_full_name $pin]]} {
+          continue
+        }
+        foreach path [find_timing_paths -scenes $corner -path_delay $min_max -to $pin] {
+          set worst [expr {min($worst, [get_property $path slack])}]
+        }
+      }
+    } else {
+      foreach path [find_timing_paths -scenes $corner -path_delay $min_max -from $cell \
+                      -group_path_count 50 -endpoint_path_count 1] {
+        if {[string match */SI [get_full_name [get_property $path endpoint]]]} {
+          continue
+        }
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    return $worst
+  }
+  set skew_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clk_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        set registers_only 0
+        break
+      }
+    }
+    if {$registers_only} {
+      set box [$inst getBBox]
+      lappend skew_leaves [list $inst $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  # registers at either end of the failing paths, launching ones first
+  foreach path [find_timing_paths -scenes slow -path_delay max -slack_max $skew_target \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      dict set skew_regs [get_full_name [get_cells -of_objects $start]] launch
+    }
+  }
+  foreach path [find_timing_paths -scenes slow -path_delay max -slack_max $skew_target \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![$end is_top_level_port]} {
+      set name [get_full_name [get_cells -of_objects $end]]
+      if {![dict exists $skew_regs $name]} {
+        dict set skew_regs $name capture
+      }
+    }
+  }
+  dict for {name role} $skew_regs {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    # a register whose paths reach the target, after an earlier move, stays
+    set failing 0
+    if {$role eq "launch"} {
+      set failing [expr {[register_slack $cell out slow max] < $skew_target}]
+    } else {
+      set failing [expr {[register_slack $cell in slow max] < $skew_target}]
+    }
+    if {!$failing} {
+      continue
+    }
+    set old_net [$clock_iterm getNet]
+    set clock_pin [get_pins $name/CLK]
+    set arrival [pin_arrival $clock_pin]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set candidates {}
+    foreach leaf $skew_leaves {
+      lassign $leaf leaf_inst leaf_net lx ly
+      if {$leaf_net eq $old_net || abs($lx - $x) + abs($ly - $y) > $skew_radius} {
+        continue
+      }
+      set gain [expr {[pin_arrival [get_pins [$leaf_inst getName]/Y]] - $arrival}]
+      if {$role eq "launch"} {
+        set gain [expr {-$gain}]
+      }
+      if {$gain >= $skew_min_gain} {
+        lappend candidates [list $leaf_net $gain]
+      }
+    }
+    set moved 0
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      lassign $candidate leaf_net gain
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+      if {$role eq "launch"} {
+        set keep [expr {[register_slack $cell in slow max] >= 100.0 \
+                          && [register_slack $cell out fast min] >= $::env(HOLD_SLACK_MARGIN)}]
+      } else {
+        set keep [expr {[register_slack $cell out slow max] >= 30.0 \
+                          && [register_slack $cell in fast min] >= $::env(HOLD_SLACK_MARGIN)}]
+      }
+      if {$keep} {
+        incr skew_moves
+        set moved 1
+        puts "eco: skew: $role $name from [$old_net getName] ([format %.1f $arrival] ps) to\
+          [$leaf_net getName] ([format %.1f [pin_arrival $clock_pin]] ps)"
+        break
+      }
+      $clock_iterm disconnect
+      $clock_iterm connect $old_net
+    }
+    if {!$moved} {
+      puts "eco: skew: $role $name stays on [$old_net getName] ([llength $candidates] leaves tried)"
+    }
+  }
+  puts "eco: skew: [dict size $skew_regs] registers on failing paths, $skew_moves moved"
+  eco_report skewed
+}
+
 # repair
 # Slews are read on extracted wires here, so repair keeps a margin of 10% below the
 # limit in place of the flow's 30%, which allows for estimates. With the flow's
@@ -273,7 +525,9 @@ set setup_args {}
 if {[info exists ::env(ECO_SETUP_ARGS)]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
-repair_timing -setup -setup_margin 20 -verbose {*}$setup_args
+if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 20 -verbose {*}$setup_args
+}
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report repaired
