@@ -232,6 +232,24 @@ from ``signoff run`` on the routed layout, with extracted wires and propagated c
      - 0
      - 0 router violations, DRC and LVS passed; SIGNOFF PASS
      - 59.3% of the core
+   * - slice-route-12
+     - ``mce_slice`` with a clock gate in each SRAM wrapper (release 1.1's RTL), the tree of
+       slice-route-11 with the SRAM gates as leaves; ECO round as slice-route-11
+     - GDS, ECO round and full sign-off
+     - -28.4 / not read (sign-off, extracted): a stem spanning 90 um put a root 40 ps late
+     - passed (figure not read)
+     - 0
+     - 0 router violations, DRC and LVS passed; static drop 2.9% (limit 1%) under an SRAM
+     - not measured again
+   * - slice-route-13
+     - as slice-route-12, with stems of at most 70 um, tree cells 2.7 um off the SRAMs, and the
+       ECO's second round (drivers sized on extracted wires)
+     - GDS, both ECO rounds and full sign-off
+     - +19.3 / 0 (ECO round on extracted wires); -19.8 after the first round
+     - +8.0 (ECO round)
+     - 0
+     - 0 router violations, DRC and LVS passed
+     - not measured again
    * - top-route-6
      - ``mce_top`` on the views of slice-route-10, as top-route-5, built in the same ``make signoff``
      - GDS, ECO round and full sign-off

@@ -3,18 +3,18 @@ mce_slice,bench_completion_latency_cycles,7
 mce_slice,bench_cycles,7421
 mce_slice,bench_write_gbps,32
 mce_slice,bench_write_latency_cycles,10
-mce_slice,cell_area_um2,5812.24
+mce_slice,cell_area_um2,5859.73
 mce_slice,core_area_um2,15898.7
 mce_slice,die_area_um2,16448.1
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,4
-mce_slice,hold_slack_ns,0.007938
+mce_slice,hold_slack_ns,0.008011
 mce_slice,period_ns,1
-mce_slice,power_mw,47.4963
-mce_slice,setup_slack_ns,0.004307
-mce_slice,synth_cells,26131
-mce_slice,timed_endpoints,37122
-mce_slice,wire_length_um,452748
+mce_slice,power_mw,39.8094
+mce_slice,setup_slack_ns,0.019436
+mce_slice,synth_cells,26048
+mce_slice,timed_endpoints,37232
+mce_slice,wire_length_um,453935
 mce_top,bench_completion_latency_cycles,7
 mce_top,bench_cycles,7421
 mce_top,bench_write_gbps,32
