@@ -226,3 +226,38 @@ under the SRAM, has no via between x = 88 and 127 um and is fed along the rail f
 release 1.0.1 only fillers and small cells stood there, at 1.3 mV. Tree cells now keep 2.7 um off
 the SRAMs, which puts them two rows further down. The rail itself is unchanged, since a change to the
 grid would start the slice again from the floorplan.
+
+Release 1.1 build (slice-route-13)
+----------------------------------
+
+The second build has the two tree fixes above and the ECO's second round (runs/eco.rst, second
+round). The slice's sign-off passes, with 39.81 mW (release 1.0.1: 47.50 mW), setup +19.4 ps at SS
+and hold +8.0 ps at FF:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   power_mw=39.809 setup_slack_ns=0.019436 hold_slack_ns=0.008011
+
+By kind, against release 1.0.1 (mW):
+
+.. code-block:: text
+
+   kind                cells  release 1.0.1  slice-route-13  change
+   SRAM views          4      11.53           3.80           -7.73
+   clock tree buffers  428    6.42            6.76           +0.34   (418 cells in 1.0.1)
+   flip-flops          7865   4.16            3.91           -0.25
+   repair buffers      9307   1.80            1.74           -0.06
+   clock gates         1063   0.80            0.86           +0.06   (1,008 in 1.0.1)
+   logic               16311  0.78            0.74           -0.04
+   SRAM estimates             22.00           22.00           0
+   slice                      47.50           39.81          -7.69
+
+The SRAM gates saved what was estimated (7.7 mW). The tree grew by the four SRAM gates' own leaves,
+two stems and a delay buffer, and its power by 0.34 mW. The flops' share fell by 0.25 mW, since
+their clock pins see slightly slower edges at the new tree's leaves (the clock pin slew at TT is
+55.8 ps against 41.6 ps, under the limit of 60 ps). Static drop is 0.39% on VDD and 0.58% on VSS.
+
+The workload's accesses set this saving: a workload that reads and writes the line buffer in more
+cycles opens its gates more often, and a memory whose own power follows its enable would show less
+of the saving than these views, which charge every clock edge.
