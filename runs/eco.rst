@@ -142,3 +142,39 @@ Not run
 - Sign-off on the copy ran the timing group only. DRC, LVS, antennas and the drop were not run on the
   ECO's layout.
 - slice-eco-3 needed no recovery from DRT-1231, so the recovery ran only in slice-eco-4.
+
+Second round
+------------
+
+In the slice's build after the stem change (slice-route-13), the first round started at -36.1 ps on
+the extracted wires, setup repair resized five cells and read +16.7 ps on its placement estimates,
+and the routed result read -19.8 ps at 17 endpoints. Every one of them was a path from
+``u_dn_write.issued`` through its fanout tree (an ``INVx8``, an RVT ``BUFx16f`` with 14 loads and a
+``BUFx3`` with 23) to the tracker's group registers; the launching leaf came 15 to 19 ps after the
+leaves near it, and the capturing leaves hang on another stem. A copy of the first round run again on
+its own result stopped in setup repair with RSZ-0074 (no global route tree for a net) after reading
++6.1 ps on its estimates.
+
+The second round (``ECO_SKEW = 1``, ``ECO_SETUP_REPAIR = 0`` in ``flow/eco.mk``) reads the first
+round's routed database and extraction. It first sizes up buffers and inverters on paths short of
+10 ps, timing each size on the extracted wires before any net loses them, then may move registers of
+such paths to earlier (launch) or later (capture) clock leaves, then repairs hold. Trials on copies of
+the first round's result, each routed and extracted by the round itself (8 threads):
+
+=================================================== ================ ===================
+second round                                        estimate         routed and extracted
+=================================================== ================ ===================
+leaf moves only, within 20 um, aiming at 0 ps        +1.4 ps          -6.4 ps, 3 failing
+leaf moves only, within 20 um, aiming at 10 ps       +4.3 ps          -2.9 ps, 2 failing
+leaf moves only, within 30 um, aiming at 10 ps       +5.0 ps          -4.8 ps, 3 failing
+sizing, then leaf moves (no move needed)             +19.3 ps         +19.3 ps
+=================================================== ================ ===================
+
+A moved clock pin is timed on the placement estimate of its new leaf net, which read 5 to 8 ps early
+against the routed leaf. Sizing two drivers on the extracted wires (the ``BUFx16f`` to SLVT, the
+``BUFx3`` to ``BUFx12f``) gave the same figure before and after their nets were routed again. The
+build's own ECO stage then gave the same +19.3 ps, and sign-off read +19.4 ps. The top runs the same
+second round; it has no leaves named ``clk_leaf_*``, so only its sizing can act.
+
+Not measured: a leaf move's effect on the slice's views and the top's flat timing, since no move was
+kept in the build; the sizing's wires were rerouted in the round, and the other nets kept theirs.

@@ -254,9 +254,9 @@ By kind, against release 1.0.1 (mW):
    slice                      47.50           39.81          -7.69
 
 The SRAM gates saved what was estimated (7.7 mW). The tree grew by the four SRAM gates' own leaves,
-two stems and a delay buffer, and its power by 0.34 mW. The flops' share fell by 0.25 mW, since
-their clock pins see slightly slower edges at the new tree's leaves (the clock pin slew at TT is
-55.8 ps against 41.6 ps, under the limit of 60 ps). Static drop is 0.39% on VDD and 0.58% on VSS.
+two stems and a delay buffer, and its power by 0.34 mW. The flops' share fell by 0.25 mW, which was
+not analysed further. The clock pin slew at TT is 55.8 ps (release 1.0.1: 41.6 ps; limit 60 ps), and
+static drop is 0.39% on VDD and 0.58% on VSS.
 
 The workload's accesses set this saving: a workload that reads and writes the line buffer in more
 cycles opens its gates more often, and a memory whose own power follows its enable would show less
