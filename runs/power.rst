@@ -227,8 +227,8 @@ release 1.0.1 only fillers and small cells stood there, at 1.3 mV. Tree cells no
 the SRAMs, which puts them two rows further down. The rail itself is unchanged, since a change to the
 grid would start the slice again from the floorplan.
 
-Release 1.1 build (slice-route-13)
-----------------------------------
+Release 1.1 build (slice-route-13, top-route-8)
+-----------------------------------------------
 
 The second build has the two tree fixes above and the ECO's second round (runs/eco.rst, second
 round). The slice's sign-off passes, with 39.81 mW (release 1.0.1: 47.50 mW), setup +19.4 ps at SS
@@ -261,3 +261,34 @@ static drop is 0.39% on VDD and 0.58% on VSS.
 The workload's accesses set this saving: a workload that reads and writes the line buffer in more
 cycles opens its gates more often, and a memory whose own power follows its enable would show less
 of the saving than these views, which charge every clock edge.
+
+The top on the slice's views (top-route-8) gives SIGNOFF PASS with 338.02 mW for the block, against
+the goal of 359.5 mW (15.4% under release 1.0.1's 399.5 mW), setup +28.6 ps and hold +8.0 ps:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce_top: 31 passed; not applicable: frozen, antenna, record
+   goals power_mw | 338.02 (at most 359.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0.1 (mW)
+     - top-route-8 (mW)
+   * - eight slices
+     - 380.0 (47.50 each)
+     - 318.5 (39.81 each)
+   * - top's own cells, the window SRAM's view included
+     - 15.5
+     - 15.5
+   * - window SRAM estimate
+     - 4.0
+     - 4.0
+   * - block
+     - 399.5
+     - 338.0
+
+The top's own cells are unchanged in kind (flip-flops 4.51, tree 3.89, window view 2.84, repair
+buffers 2.24, logic 1.56, clock gates 0.52 mW): the top's RTL did not change, and its window SRAM
+keeps its free clock (67% of cycles access it, about 0.9 mW to gain).

@@ -267,6 +267,15 @@ from ``signoff run`` on the routed layout, with extracted wires and propagated c
      - 0
      - 0 router violations, DRC and LVS passed; SIGNOFF PASS
      - not measured again
+   * - top-route-8
+     - ``mce_top`` on the views of slice-route-13, as top-route-7, with the ECO's second round
+       (nothing to size)
+     - GDS, both ECO rounds and full sign-off
+     - +28.6 / 0 (sign-off, extracted); +12.4 before the ECO round
+     - +8.0 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; SIGNOFF PASS at 338.0 mW
+     - not measured again
 
 Records:
 
@@ -296,3 +305,5 @@ Records:
 - `Releases <release.rst>`_: releases 1.0 (commit dff5850) and 1.0.1 (commit 802dfb2), each by
   ``make signoff`` in one go from a fresh clone and ``signoff run --release`` on both levels; the
   hand-off SDC's derate order, the repeat check of the hand-off views and the corner order probe.
+- `Power <power.rst>`_: power by kind, unit and tree level, SRAM accesses, the levers weighed for
+  release 1.1 and the builds slice-route-12, slice-route-13 and top-route-8.

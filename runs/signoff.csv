@@ -19,16 +19,16 @@ mce_top,bench_completion_latency_cycles,7
 mce_top,bench_cycles,7421
 mce_top,bench_write_gbps,32
 mce_top,bench_write_latency_cycles,10
-mce_top,cell_area_um2,5103.63
+mce_top,cell_area_um2,5085.42
 mce_top,core_area_um2,161971
 mce_top,die_area_um2,162904
 mce_top,excepted_endpoints,1882
 mce_top,exceptions,16
-mce_top,hold_slack_ns,0.007987
+mce_top,hold_slack_ns,0.008
 mce_top,max_delays_ns,1
 mce_top,period_ns,1
-mce_top,power_mw,399.503
-mce_top,setup_slack_ns,0.014312
+mce_top,power_mw,338.021
+mce_top,setup_slack_ns,0.028607
 mce_top,synth_cells,25111
-mce_top,timed_endpoints,47533
-mce_top,wire_length_um,382141
+mce_top,timed_endpoints,47537
+mce_top,wire_length_um,382922
