@@ -31,38 +31,58 @@ so that a timer holding one library per corner finds them (runs/release.rst).
 A release is named by its commit in this list. Git tags do not travel with the branch, so none is
 relied on.
 
+Release 1.1, which takes the block's power at the sign-off workload from 399.5 mW to at most
+359.5 mW at the same targets, outline, pins and function, is in progress and not released. Its
+design change is a clock gate in each of the slice's four SRAM wrappers, open only in cycles with an
+access (review rows PR1 to PR9 in doc/design_review.rst; choice and estimates in runs/power.rst),
+with the slice's tree adapted to it (stems of at most 70 um, tree cells 2.7 um off the SRAMs) and a
+second ECO round that sizes drivers on extracted wires (runs/eco.rst). In the development build on
+this machine, the slice (run slice-route-13) gives SIGNOFF PASS at 39.81 mW against 47.50 mW, with
+setup +19.4 ps and hold +8.0 ps, and its hand-off views are committed. The top on those views (run
+top-route-8) gives SIGNOFF PASS at 338.02 mW for the block (goal 359.5 mW), with setup +28.6 ps
+and hold +8.0 ps, and every own check passes. Release 1.1 still needs `make signoff` in one go from a fresh clone
+and `signoff run --release` on both levels; until then, release 1.0.1 is the one to use, and the
+figures in the table below under release 1.1 are those of the development build.
+
 From a fresh clone of commit 802dfb2 with an empty build folder, `make signoff` ran in one go in
 198.6 minutes and passed: both levels to GDS with their ECO rounds, the hand-off views, `signoff run`
 with SIGNOFF PASS on `mce_slice` and on `mce_top`, and every own check. `signoff run --release` then
 gave SIGNOFF PASS on both levels of that build (runs/release.rst). The routed `6_final.def` of both
 levels is byte for byte that of a build of release 1.0's commit made beside it, and every figure that the build printed
-equals release 1.0's, so the figures below come from runs slice-route-11 and top-route-7
-(runs/fifth_pass.rst, runs/runs.rst) and hold for both releases. The earlier passes are recorded in
+equals release 1.0's, so the figures below for releases 1.0 and 1.0.1 come from runs slice-route-11
+and top-route-7 (runs/fifth_pass.rst, runs/runs.rst) and hold for both. Those for release 1.1 come
+from runs slice-route-13 and top-route-8 of the development build at commit 78f4d00 (later commits change only records and committed views), and their
+sign-off runs and own checks (runs/power.rst, runs/runs.rst). The earlier passes are recorded in
 runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
 
-RTL freeze is declared at commit 4d41a13: the RTL has not changed since, and coverage runs in CI
-from here on. A later RTL change needs a reason from a report, a review or a failing test, recorded
-in runs/. The bench changed after the freeze, in commit cf25fd9, where three scoreboard faults found
+RTL freeze is declared at commit 4d41a13, and coverage runs in CI from here on. A later RTL change
+needs a reason from a report, a review or a failing test, recorded in runs/. The RTL has changed once
+since, for release 1.1 in commit b46b68f: a clock gate in each of the slice's three SRAM wrapper kinds
+and the scan enable that reaches it, for the reason in runs/power.rst (the SRAM views charge every
+clock edge; the workload accesses them in 18 to 36% of cycles). The bench changed after the freeze, in commit cf25fd9, where three scoreboard faults found
 at seeds outside the twelve runs were mended (runs/bench.rst).
 
-| target | bound | release 1.0 | release 1.0.1 | run |
+| target | bound | releases 1.0 and 1.0.1 | release 1.1 development build | run of the 1.1 build |
 |---|---|---|---|---|
-| main clock, setup at SS | 1.0 GHz, slack at least 0 | slice +4.3 ps, top +14.3 ps, flat +6.7 ps | slice +4.3 ps, top +14.3 ps, flat +6.7 ps | slice-route-11, top-route-7 (sign-off); `make flat-timing` |
-| hold at FF | slack at least 0 | slice +7.9 ps, top +8.0 ps, flat +3.3 ps | slice +7.9 ps, top +8.0 ps, flat +3.3 ps | the same |
-| scan shift at 100 MHz | slack at least 0 | flat setup +287.0 ps, hold +5.8 ps; sign-off shift mode passes at both levels | flat setup +287.0 ps, hold +5.8 ps; sign-off shift mode passes at both levels | the same |
-| clock insertion, pin to any flop or SRAM | at most 600 ps | 561.8 ps at SS, 458.4 ps at TT, 404.5 ps at FF | 561.8 ps at SS, 458.4 ps at TT, 404.5 ps at FF | `make clock-skew`, top-route-7 |
-| clock skew across both levels | at most 100 ps | 84.7 ps at SS, 78.1 ps at TT, 74.8 ps at FF | 84.7 ps at SS, 78.1 ps at TT, 74.8 ps at FF | the same |
-| slice's own insertion | at most 250 ps at SS (clock budget) | 226.3 ps at SS, spread 67.6 ps | 226.3 ps at SS, spread 67.6 ps | sign-off of slice-route-11 |
-| clock pin slew | at most 60 ps at TT | slice 41.6 ps, top passes | slice 41.6 ps, top passes | sign-off clocks |
-| port budgets: upstream 450 ps, downstream 400 ps, APB 45% | as stated | constrained as stated; sign-off's budget checks pass | constrained as stated; sign-off's budget checks pass | top-route-7 |
-| starting utilization of a slice | 53% | 51.9% at the floorplan, 59.3% routed | 51.9% at the floorplan, 59.3% routed | slice-route-11, `make slice-utilization` |
-| SLVT share | at most 25% of cells | 10.1% (top's own logic 8.7%) | 10.1% (top's own logic 8.7%) | `make slvt-share`, top-route-7 |
-| static drop | at most 3%, 1% in a slice and 2% in the top | slice 0.47% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | slice 0.47% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | sign-off ir |
-| write latency | at most 12 cycles | 10 cycles on the final netlists | 10 cycles on the final netlists | `make gate-latency`, top-route-7 |
+| power at the sign-off workload (TT) | at most 359.5 mW for release 1.1 (goal in signoff/mce_top.toml; 42.5 mW a slice) | block 399.5 mW, slice 47.50 mW | block 338.02 mW, slice 39.81 mW | top-route-8, slice-route-13 (sign-off) |
+| slice power by kind | - | SRAM views 11.53, tree 6.42, flops 4.16, repair 1.80, gates 0.80, logic 0.78, SRAM estimates 22.0 mW | SRAM views 3.80, tree 6.76, flops 3.91, repair 1.74, gates 0.86, logic 0.74, SRAM estimates 22.0 mW | runs/power.rst |
+| top's own power by kind | - | flops 4.49, tree 3.88, window view 2.84, repair 2.19, logic 1.63, gates 0.51 mW; window estimate 4.0 mW | flops 4.51, tree 3.89, window view 2.84, repair 2.24, logic 1.56, gates 0.52 mW; window estimate 4.0 mW | runs/power.rst |
+| main clock, setup at SS | 1.0 GHz, slack at least 0 | slice +4.3 ps, top +14.3 ps, flat +6.7 ps | slice +19.4 ps, top +28.6 ps, flat +24.5 ps | sign-off; `make flat-timing` |
+| hold at FF | slack at least 0 | slice +7.9 ps, top +8.0 ps, flat +3.3 ps | slice +8.0 ps, top +8.0 ps, flat +7.2 ps | the same |
+| scan shift at 100 MHz | slack at least 0 | flat setup +287.0 ps, hold +5.8 ps; sign-off shift mode passes at both levels | flat setup +305.1 ps, hold +7.8 ps; sign-off shift mode passes at both levels | the same |
+| clock insertion, pin to any flop or SRAM | at most 600 ps | 561.8 ps at SS, 458.4 ps at TT, 404.5 ps at FF | 558.1 ps at SS, 453.8 ps at TT, 399.5 ps at FF (gated SRAM clocks counted as sinks) | `make clock-skew` |
+| clock skew across both levels | at most 100 ps | 84.7 ps at SS, 78.1 ps at TT, 74.8 ps at FF | 64.1 ps at SS, 56.3 ps at TT, 52.3 ps at FF | the same |
+| slice's own tree | at most 250 ps at SS and 70 ps of spread (clock budget) | mean arrival 226.3 ps at SS, spread 67.6 ps | mean arrival at the port registers 225.6 ps at SS; spread 47.2 ps at SS in flat timing | sign-off clocks; `make clock-skew` |
+| clock pin slew | at most 60 ps at TT | slice 41.6 ps, top passes | slice 55.8 ps, top 33.0 ps | sign-off clocks |
+| port budgets: upstream 450 ps, downstream 400 ps, APB 45% | as stated | constrained as stated; sign-off's budget checks pass | the same | sign-off |
+| starting utilization of a slice | 53% | 51.9% at the floorplan, 59.3% routed | 59.6% routed (the floorplan's figure not read again) | `make slice-utilization` |
+| SLVT share | at most 25% of cells | 10.1% (top's own logic 8.7%) | 10.8% (slice 11.0%, top's own logic 8.8%) | `make slvt-share` |
+| static drop | at most 3%, 1% in a slice and 2% in the top | slice 0.47% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | slice 0.58% (VSS), top 1.65% (VSS) at the same feed points | sign-off ir |
+| write latency | at most 12 cycles | 10 cycles on the final netlists | 10 cycles on the final netlists | `make gate-latency` |
 | completion latency | at most 10 cycles | 7 cycles on the final netlists | 7 cycles on the final netlists | the same |
 | write throughput | at least 32.0 GB/s | 32.00 GB/s | 32.00 GB/s | bench, test=workload |
-| scan chains | every flop on a chain, shift passes | 19 chains, all 69,799 scan flops, shift passes | 19 chains, all 69,799 scan flops, shift passes | `make scan-shift`, top-route-7 |
-| coverage | 90% of lines and branches | 100% at both levels, one exclusion at the top | 100% at both levels, one exclusion at the top | signoff coverage |
+| scan chains | every flop on a chain, shift passes | 19 chains, all 69,799 scan flops, shift passes | 19 chains, all 69,799 scan flops, shift passes | `make scan-shift` |
+| coverage | 90% of lines and branches | 100% at both levels, one exclusion at the top | 100% at both levels (slice 495 lines, 175 branches), one exclusion at the top | signoff coverage |
 
 Closed:
 - Specification (doc/specification.rst, with the clock budget), interface specification
@@ -74,7 +94,8 @@ Closed:
   at both levels), and 500 further random seeds pass on RTL. Coverage is 100% of lines and branches
   at both levels.
 - Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-11) and SIGNOFF PASS on
-  `mce_top` (top-route-7), with signoff/pending empty.
+  `mce_top` (top-route-7), with signoff/pending empty; for the release 1.1 development build, SIGNOFF
+  PASS on `mce_slice` (slice-route-13) and on `mce_top` (top-route-8), each run with `--record`.
 - Releases 1.0 (commit dff5850) and 1.0.1 (commit 802dfb2): each by `make signoff` in one go from a
   fresh clone, then `signoff run --release` with SIGNOFF PASS on both levels (runs/release.rst).
 - Hand-off views come out the same from every build: `scripts/handoff_repeat.sh` writes the text
@@ -90,13 +111,37 @@ Closed:
 - Static drop passes at both levels (slice M6 pins 0.576 um every 5.4 um, top M7 every 5.4 um).
 - Both levels routed to GDS with no router violation; LVS and DRC pass at both levels (the slice's
   GDS cells take the prefix mce_slice_, runs/gds_names.rst).
-- Power: slice 47.5 mW, top 399.5 mW with the eight slices (sign-off power, typical corner,
-  workload activity).
+- Power: slice 47.5 mW, top 399.5 mW with the eight slices in releases 1.0 and 1.0.1; slice
+  39.81 mW, top 338.02 mW in the release 1.1 development build (sign-off power, typical corner,
+  workload activity), under the goals of 42.5 and 359.5 mW that sign-off judges.
 - Hand-off views from the final databases (`make handoff`); the text views (LEF, Liberty, SDC) are
   committed under handoff/ and sign-off's `rebuilt` check compares them with the views built again.
 - Own scripts for the targets that sign-off does not measure: flat timing, clock insertion and skew,
   SLVT share, slice utilization, scan shift and gate-level latency, each with a planted fault under
   `[[fault]]` in signoff/mce_top.toml, all seen to fail on their faults.
+
+Open in release 1.1 (development build):
+- Release 1.1 is not released: `make signoff` in one go from a fresh clone and `signoff run
+  --release` on both levels remain to be run on the commit that holds its hand-off views.
+- The repeat check of the hand-off views (`scripts/handoff_repeat.sh`) was not run on the 1.1 build,
+  so the view writer's change that reads the standard cells first (commit 69662bd) is not yet seen to
+  clear the Liberty miss listed below.
+- The saving rests on the SRAM views, which charge 1.345 pJ on every clock edge: a memory whose own
+  power follows its enable would show less of it, and a workload with more line-buffer accesses
+  opens the gates more often (review row PR7; runs/power.rst).
+- The window SRAM at the top keeps its free clock (about 0.9 mW to gain), and the tracker's and the
+  window's flops that tick in every cycle (4.1 mW at 1.0 to 1.4% new values) have no enables: levers
+  weighed and left for a later release (runs/power.rst).
+- The slice's clock pin slew at TT is 55.8 ps against the limit of 60 ps (release 1.0.1: 41.6 ps),
+  the thinnest clock margin of the build.
+- The grid's straps stop 2 um short of each slice SRAM, so the ground rail of the first row under
+  the SRAMs has no via there; tree cells keep 2.7 um off the SRAMs to stay out of that row, and the
+  grid itself was not changed.
+- The ECO's second round has moved no clock pin in a build: its leaf moves were tried only on copies
+  (runs/eco.rst, second round), and their effect on the slice's views was not measured.
+- The slice's mutant survivors are now numbered 3, 31 and 96: the wrappers' change renumbered
+  release 1.0's 32 (the completion's error bit), which is the same mutant; the bench is locked for
+  this release, so no new test answers them.
 
 Open, and left open by release 1.0.1:
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair: with
