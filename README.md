@@ -10,7 +10,7 @@ group are held until every earlier write to that group has retired. The engine i
 
 ![Routed top: the top's own cells (orange) and window memory (brown) in the west strip, the eight slices' cells (light blue) and SRAMs (dark blue)](runs/pictures/mce_top_levels.png)
 
-The routed top of run top-route-7 with the slices of slice-route-11 (588 x 277 um), drawn from both
+The routed top of run top-route-8 with the slices of slice-route-13 (588 x 277 um), drawn from both
 databases (`make levels-picture`). The north row is mirrored, so the line-buffer SRAMs of both rows
 face the centre channel, where the clock's H-tree runs. The top's own logic and the window memory fill
 the 40 um strip on the west side.
