@@ -165,7 +165,9 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the only supplies. Sign-off's power on the sustained workload at TT is
-399.5 mW for the block with its eight slices (top-route-7) and 47.5 mW for one slice (slice-route-11).
+399.5 mW for the block with its eight slices (top-route-7) and 47.5 mW for one slice (slice-route-11)
+in releases 1.0 and 1.0.1, and 338.0 mW and 39.8 mW (top-route-8, slice-route-13) in the release 1.1
+development build, whose views are the ones committed under handoff/ until release 1.1 is made.
 Both nets come out as M9 straps, 1.8 um wide and 10.8 um apart for each net, over the whole height of
 the block. Below them run the M8 mesh, the M7 straps that cross the slices every 5.4 um, and each
 slice's M5 and M6 grid.
