@@ -100,7 +100,9 @@ Closed:
   fresh clone, then `signoff run --release` with SIGNOFF PASS on both levels (runs/release.rst).
 - Hand-off views come out the same from every build: `scripts/handoff_repeat.sh` writes the text
   views again in sessions of their own and with each corner's Liberty files in reverse order, and
-  fails on release 1.0's SDC writer (`--fault`).
+  fails on release 1.0's SDC writer (`--fault`). On the release 1.1 development build all 42
+  comparisons are equal, the slice's Liberty with reversed files among them, since the view writer
+  now reads the kit's standard cells first (commit 69662bd); release 1.0.1's build missed on those.
 - Flat timing of the top with all eight slices passes in both modes at SS and FF; clock insertion
   and skew pass at all three corners (`make flat-timing`, `make clock-skew`).
 - Scan: own swap and stitch at both levels, 19 chains, shift simulated through every chain on the
@@ -123,9 +125,6 @@ Closed:
 Open in release 1.1 (development build):
 - Release 1.1 is not released: `make signoff` in one go from a fresh clone and `signoff run
   --release` on both levels remain to be run on the commit that holds its hand-off views.
-- The repeat check of the hand-off views (`scripts/handoff_repeat.sh`) was not run on the 1.1 build,
-  so the view writer's change that reads the standard cells first (commit 69662bd) is not yet seen to
-  clear the Liberty miss listed below.
 - The saving rests on the SRAM views, which charge 1.345 pJ on every clock edge: a memory whose own
   power follows its enable would show less of it, and a workload with more line-buffer accesses
   opens the gates more often (review row PR7; runs/power.rst).
@@ -164,12 +163,6 @@ Open, and left open by release 1.0.1:
   at every corner timed alone; the top's was not measured. The flow's stages also load SS and FF
   together, so their FF figures are likely off in the same way (not measured); sign-off times each
   corner on its own.
-- `scripts/handoff_repeat.sh` fails on the slice's Liberty views written with each corner's files in
-  reverse order. The timing model takes its units, nominal conditions and numbers from whichever
-  library is read first, and reversed, that is an SRAM's typical Liberty. The flow always reads the
-  standard cells first, so every build writes the same views (the check's other 39 comparisons are
-  equal). The fix, which reads the standard cells first in the view writers, changes a build input
-  and is left to the next release (runs/release.rst, repeat check).
 - The timer also writes Liberty clock edges and output pins, and the LEF's obstruction layers, in
   address order. No run has shown a difference, but the writers give no guarantee.
 - scripts/ci.sh runs the slice's mutants at 8 jobs after the flows; it was left as it stands.
