@@ -8,8 +8,8 @@ and each slice's downstream link leaves on the north or south edge right beside 
 the top's own logic and window memory fill a 40 um strip at the west end, and the eight slices stand
 in two rows of four.
 
-Every view below is written by ``make handoff`` into ``build/handoff/``, from runs slice-route-11
-and top-route-7. Both runs end in SIGNOFF PASS, and the open limitations are listed at the end. The
+Every view below is written by ``make handoff`` into ``build/handoff/``, from runs slice-route-13
+and top-route-8 of release 1.1 (commit 0967272). Both runs end in SIGNOFF PASS, and the open limitations are listed at the end. The
 interface specification gives the behaviour at the pins, and this document gives what placing and
 connecting the block needs.
 
@@ -97,20 +97,26 @@ the eight slice clock pins. The top's own tree hangs on the H-tree leaf of slice
 match a slice's own insertion, so the registers that exchange data across the level boundary share
 everything up to that leaf.
 
-Insertion from the pin, from ``make clock-skew`` on top-route-7 with slice-route-11 (extracted wires):
+Insertion from the pin, from ``make clock-skew`` on top-route-8 with slice-route-13 (extracted wires,
+release 1.1's release build):
 
 ======= ================== ============ ================== ================== ========================
-corner  all registers (ps) skew (ps)    top's registers    slices' registers  top's mean, as the views
-                                        (ps)               (ps)               count it (ps)
+corner  all registers (ps) skew (ps)    top's registers    slices' registers  mean of the top's port
+                                        (ps)               (ps)               registers (ps)
 ======= ================== ============ ================== ================== ========================
-SS      477.1 to 561.8     84.7         494.7 to 520.0     477.1 to 561.8     485.1
-TT      380.3 to 458.4     78.1         400.7 to 421.9     380.3 to 458.4     398.2
-FF      329.7 to 404.5     74.8         352.3 to 371.1     329.7 to 404.5     353.0
+SS      494.0 to 558.1     64.1         512.9 to 548.5     494.0 to 558.1     529.8
+TT      397.5 to 453.8     56.3         417.0 to 448.2     397.5 to 453.8     431.3
+FF      347.2 to 399.5     52.3         366.9 to 395.8     347.2 to 399.5     380.0
 ======= ================== ============ ================== ================== ========================
+
+The last column is the mean over the top's 3,090 ``clk`` port registers that sign-off's port skew
+check gives in each corner's session. Releases 1.0 and 1.0.1 (top-route-7 with slice-route-11) had
+561.8, 458.4 and 404.5 ps of insertion and 84.7, 78.1 and 74.8 ps of skew; in release 1.1 the
+slice's SRAM clocks pass through a clock gate and count as sinks like the registers.
 
 The specification allows 600 ps of insertion and 100 ps of skew, and the block meets both at every
-corner. The Liberty views already contain the insertion in every arc, and the last
-column is the mean that the port budgets count from. A chip that balances its own registers against
+corner. The Liberty views already contain the insertion in every arc, and the port
+budgets count from the register nearest the level's mean arrival (see Constraints). A chip that balances its own registers against
 ours should aim at that mean.
 
 ``pclk`` has a small tree of its own in the top, with its pin on the west edge among the APB pins. It
@@ -146,7 +152,7 @@ Scan uses ``scan_en``, ``test_mode`` and 19 chains on ``scan_in[18:0]`` and ``sc
 the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and both resets at 1, and the chains
 shift at 100 MHz. ``test_mode`` at 1 also passes each reset pin straight through its synchronizers,
 so the tester controls reset directly. The kit's scan flop has only an inverting output, and the
-odd-numbered chains invert. Lengths and polarities are from ``make scan-shift`` on top-route-7:
+odd-numbered chains invert. Lengths and polarities are from ``make scan-shift`` on top-route-8, as in releases 1.0 and 1.0.1:
 
 ============ ============================= ======== ============ ==================
 chains       registers                     clock    length       polarity
@@ -165,9 +171,9 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the only supplies. Sign-off's power on the sustained workload at TT is
-399.5 mW for the block with its eight slices (top-route-7) and 47.5 mW for one slice (slice-route-11)
-in releases 1.0 and 1.0.1, and 338.0 mW and 39.8 mW (top-route-8, slice-route-13) in the release 1.1
-development build, whose views are the ones committed under handoff/ until release 1.1 is made.
+338.0 mW for the block with its eight slices (top-route-8) and 39.8 mW for one slice (slice-route-13)
+in release 1.1, whose views are the ones committed under handoff/, against 399.5 mW and 47.5 mW
+(top-route-7, slice-route-11) in releases 1.0 and 1.0.1.
 Both nets come out as M9 straps, 1.8 um wide and 10.8 um apart for each net, over the whole height of
 the block. Below them run the M8 mesh, the M7 straps that cross the slices every 5.4 um, and each
 slice's M5 and M6 grid.
@@ -181,8 +187,8 @@ is shared between the levels, and the drops add:
 ======= ========= ========= ======== ==============================
 level   ``VDD``   ``VSS``   limit    run
 ======= ========= ========= ======== ==============================
-slice   0.45%     0.47%     1%       slice-route-11, its M6 pins fed
-top     1.57%     1.65%     2%       top-route-7, the bumps above
+slice   0.39%     0.58%     1%       slice-route-13, its M6 pins fed
+top     1.42%     1.65%     2%       top-route-8, the bumps above
 ======= ========= ========= ======== ==============================
 
 A chip whose bumps over the block are sparser than this must run the drop again. The SRAM powers in
@@ -265,27 +271,33 @@ Liberty. A flat run of the chip reads both netlists and the top's SPEF, and each
 
 ``make handoff-commit`` copies the LEF, Liberty and SDC files under ``handoff/``, each with a first
 line that names its runs. They come to about 29 MB and are committed from the final runs
-(slice-route-11, top-route-7); sign-off's ``rebuilt`` check compares them with the views that
+(slice-route-13, top-route-8); sign-off's ``rebuilt`` check compares them with the views that
 ``make handoff`` writes again. The run names are set
 in ``flow/handoff.mk`` (``HANDOFF_SLICE_RUN`` and ``HANDOFF_TOP_RUN``), and must follow the databases.
 
 Open limitations
 ----------------
 
-These are the open items of the README, for runs slice-route-11 and top-route-7.
+These are the open items of the README, for runs slice-route-13 and top-route-8.
 
-- Release 1.0.1 is commit 802dfb2, whose one-go build reproduced these runs and passed
-  ``signoff run --release`` at both levels (runs/release.rst). It replaces release 1.0 (commit
-  dff5850) for the hand-off views, whose SDC wrote the SRAM derates in an order that changed from
-  build to build. The items below are what it leaves open.
+- Release 1.1 is commit 0967272, whose one-go build reproduced these runs and passed ``signoff run
+  --release`` at both levels (runs/release.rst). It replaces release 1.0.1 (commit 802dfb2) at the
+  same outline, pins and function, with the block's power at the sign-off workload down from
+  399.5 mW to 338.0 mW.
+- The power saving rests on the SRAM views, which charge 1.345 pJ on every clock edge; a memory whose
+  own power follows its enable shows less of it, and a workload with more line-buffer accesses opens
+  the SRAM clock gates more often (runs/power.rst).
+- The slice's clock pin slew at TT is 55.8 ps against the limit of 60 ps, the thinnest clock margin.
 - The SDCs' port budgets count from a register chosen in one session with SS, TT and FF loaded, where
   the timer's TT and FF clock arrivals are a few ps off those of a session with that corner alone
   (runs/release.rst). For the slice, the chosen register is still within 0.02, 0.25 and 0.54 ps of
   the mean at SS, TT and FF when each corner is timed alone. The top was not measured.
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair,
   which stopped on an error of the incremental global route with them (runs/fifth_pass.rst).
-- The thinnest margins are the return lanes of slice 4 into the window (+20.5 ps of setup in flat
-  timing) and the dn links' hold (+3.3 ps at FF); a chip that loads the dn pins more than the
+- In flat timing the worst setup slack is +24.5 ps at SS, inside slice 1 (``u_tracker.cpl_tag`` to
+  ``u_station.rt_out_lanes``), and the worst hold slack +7.2 ps at FF, from the ``up_wr_ready``
+  input. Among the slice pins the dn links are the thinnest: +49.6 ps of setup at SS and +15.7 ps
+  of hold at FF (``make flat-timing``, port slacks). A chip that loads the dn pins more than the
   constraints assume (4 fF) should time them again.
 - Some mutants of the testbench survive, each with a written reason.
 - Sign-off reads some things only in part, by its own notes: its DRC runs the deck on a fifth of the

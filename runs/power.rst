@@ -292,3 +292,7 @@ the goal of 359.5 mW (15.4% under release 1.0.1's 399.5 mW), setup +28.6 ps and 
 The top's own cells are unchanged in kind (flip-flops 4.51, tree 3.89, window view 2.84, repair
 buffers 2.24, logic 1.56, clock gates 0.52 mW): the top's RTL did not change, and its window SRAM
 keeps its free clock (67% of cycles access it, about 0.9 mW to gain).
+
+Release 1.1 (commit 0967272) was then built in one go from a fresh clone, with the same layout as
+this build at both levels, and its sign-off and release runs gave the same power: 39.809 mW for the
+slice and 338.02 mW for the block (runs/release.rst, release 1.1).

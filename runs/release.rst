@@ -3,6 +3,151 @@ Releases
 
 Each release is named by its commit. Git tags do not travel with the branch, so none is relied on.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 0967272. It takes the block's power at the sign-off workload from 399.5 mW
+to 338.02 mW at the same targets, outline, pins and function (runs/power.rst). Its build files are
+those of commit 78f4d00, the development build of runs slice-route-13 and top-route-8; the commits
+between change only records and the committed hand-off views. From a fresh clone of commit 0967272
+with an empty build folder, ``make signoff`` ran once, in one go, and then ``signoff run
+--release`` ran on both levels against that build. Nothing was built or edited between the steps.
+
+``make signoff`` in one go
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``time make signoff`` on this machine (15 cores, 47 GB, 8 threads for each flow stage), started at
+03:52:11 UTC on 2026-12-25. A build of release 1.0.1's commit ran beside it at ``nice 10`` from
+03:52 to 05:34 (below), and the slice's release run from 06:12. The times of the parts come from the
+stage logs' creation and change times:
+
+=============================== ==============================================================
+part                            time
+=============================== ==============================================================
+slice, synthesis to GDS         34.9 min (global routing 7.4 min, detailed routing 16.7 min)
+slice ECO, two rounds, views    22.2 min
+top, synthesis to GDS           39.8 min (placement 6.8 min, detailed routing 16.1 min)
+top ECO, two rounds             21.4 min
+hand-off views                  4.5 min
+``signoff run``, slice          12.0 min (``-j 8``)
+``signoff run``, top            46.3 min (``-j 8``)
+own checks                      17.6 min
+whole run                       198.7 min, exit status 0
+=============================== ==============================================================
+
+Verdicts, as ``scripts/signoff.sh`` printed them:
+
+.. code-block:: text
+
+   PASS  signoff_mce_slice
+   PASS  signoff_mce_top
+   PASS  floorplan-check-slice
+   PASS  floorplan-check-top
+   PASS  slice-utilization
+   PASS  slvt-share
+   PASS  flat-timing
+   PASS  clock-skew
+   PASS  scan-shift
+   PASS  gate-latency
+   0 failed
+
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS mce_top: 31 passed; not applicable: lock, frozen, antenna
+
+``lock`` is not applicable because the clone stands alone, as in release 1.0.1. Both levels' goals
+passed, the power goals among them (slice at most 42.5 mW, block at most 359.5 mW), and so did
+``record``, which compares the figures with runs/signoff.csv.
+
+The build reproduced the development build: the slice's routed ``6_final.def`` has the MD5 sum
+36800f6d1162dd702bfc8bc8e37d494c and the top's 2b2b5b6db6d11c1cb54bb685aa54e8ea, the sums of
+slice-route-13 and top-route-8, and the twelve text views that ``make handoff`` wrote equal the
+committed copies under handoff/ (``cmp`` on each file, and sign-off's ``rebuilt`` at both levels).
+Both ECO rounds printed the development build's lines at both levels; at the slice the second round
+again sized ``wire14193`` (``BUFx16f_ASAP7_75t_R`` to ``_SL``) and ``place9282`` (``BUFx3`` to
+``BUFx12f``, SLVT), from -19.8 to +19.3 ps.
+
+Every figure that sign-off and the own checks printed equals the development build's:
+
+=============================== ========================================================
+figure                          this run
+=============================== ========================================================
+power                           slice 39.809 mW, block 338.02 mW
+slice setup / hold              +19.4 ps at SS / +8.0 ps at FF
+top setup / hold                +28.6 ps at SS / +8.0 ps at FF
+flat func                       setup +24.5 ps at SS, hold +7.2 ps at FF
+flat shift                      setup +305.1 ps at SS, hold +7.8 ps at FF
+clock insertion / skew          558.1 / 64.1 ps at SS, 453.8 / 56.3 ps at TT, 399.5 / 52.3 ps
+                                at FF, over 69,758 sinks
+static drop, VDD / VSS          slice 0.39% / 0.58%, top 1.42% / 1.65%
+clock pin slew at TT            slice 55.8 ps, top 33.0 ps
+slice utilization               59.6% of the 15,899 um2 core
+SLVT share                      slice 11.0%, top's own logic 8.8%, whole 10.8%
+scan                            19 chains, all 69,799 scan flops, shift passes
+write / completion latency      10 / 7 cycles on the final netlists; 32 GB/s
+=============================== ========================================================
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/mce_slice.toml --release -j 4 --out build/signoff/mce_slice.release`` started
+at 06:12, once the slice's sign-off in ``make signoff`` had ended, beside the top's, and took 22.0
+minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 1312 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``signoff run signoff/mce_top.toml --release -j 8 --out build/signoff/mce_top.release`` started at
+06:53, once the top's sign-off in ``make signoff`` had ended, beside the own checks, and took 45.9
+minutes (drc 37.3 minutes of it):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 20 s
+   PASS  mutants      2 of 2 items passed, 1654 s
+   PASS  drc          3 of 3 items passed, 2235 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 510 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mce_top: 31 passed; not applicable: lock, frozen, antenna
+
+Both release runs printed the figures of the sign-off runs in ``make signoff``: the slice 39.809 mW,
+setup +19.4 ps and hold +8.0 ps, and the top 338.02 mW, setup +28.6 ps and hold +8.0 ps. The top's
+drc again ran on 331 of its 1,652 windows.
+
+The mutant draws leave the survivors of the development build: 3, 31 and 96 at the slice, and 9
+and 106 at the top. The slice's 31 is release 1.0's 32 and the top's 106 is release 1.0's 107, the
+same mutants renumbered by the scan enable that the SRAM wrappers now take (31: the completion's
+error bit; 106: ``stage1_valid`` stuck at 1 in the logic of ``stage2_time``, at line 435 of
+``rtl/mce_tracker.sv``, which was line 433). runs/mutants.rst gives the argument for each; the bench
+is locked for this release, so no new test answers them.
+
+Sign-off's notes, on what its checks read only in part, are those of release 1.0 (below); the slice's
+drc again ran on 36 of its 169 windows.
+
+Release 1.0.1 still builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the release run, a fresh clone of release 1.0.1's commit 802dfb2 with an empty build folder
+ran ``nice -n 10 make slice-views top-eco`` (101.5 minutes, exit status 0). The routed
+``6_final.def`` of the slice has the MD5 sum 9530b5c546b0777e10f02e380ea4be33 and the top's
+691b0adc75f5dc23175e2b1d399ac035, the sums recorded for release 1.0.1 below.
+
+Closing guide
+~~~~~~~~~~~~~
+
+The machine's closing guide was corrected after this build's inputs were fixed: a partition's
+timing view is to be written for each corner in a session of its own, since with several corners
+loaded the fast view gets the slow delays. Both levels' Liberty views are already written so
+(``slice_view`` in ``flow/slice.mk``, the top's Liberty rule in ``flow/handoff.mk``, each with
+``CORNERS`` holding one corner). Only the hand-off SDC's session loads all three corners, for the
+reference register (release 1.0.1, corner order, below).
+
 Release 1.0.1
 -------------
 

@@ -302,8 +302,9 @@ Records:
 - `Cell names in the slice's GDS <gds_names.rst>`_: the via name that both levels generated.
 - `Fifth pass <fifth_pass.rst>`_: ``make signoff`` in one go from an empty build folder, slew on
   extracted wires in the ECO round, slice-route-10 and -11, top-route-6 and -7.
-- `Releases <release.rst>`_: releases 1.0 (commit dff5850) and 1.0.1 (commit 802dfb2), each by
-  ``make signoff`` in one go from a fresh clone and ``signoff run --release`` on both levels; the
-  hand-off SDC's derate order, the repeat check of the hand-off views and the corner order probe.
+- `Releases <release.rst>`_: releases 1.0 (commit dff5850), 1.0.1 (commit 802dfb2) and 1.1
+  (commit 0967272), each by ``make signoff`` in one go from a fresh clone and ``signoff run
+  --release`` on both levels; the hand-off SDC's derate order, the repeat check of the hand-off
+  views, the corner order probe, and a new build of release 1.0.1's commit.
 - `Power <power.rst>`_: power by kind, unit and tree level, SRAM accesses, the levers weighed for
   release 1.1 and the builds slice-route-12, slice-route-13 and top-route-8.

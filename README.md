@@ -17,42 +17,35 @@ the 40 um strip on the west side.
 
 ## Status
 
-Release 1.0.1 is the current release. It has the layout of release 1.0 and replaces it for the
-hand-off views. Release 1.0's SDC writer wrote the SRAM derates in an order that changed from one
-build to the next, so a clean build of 1.0 signed off only where the order came out as committed.
-Release 1.0.1 writes them in a fixed order, once for each SRAM cell and with the library left open,
-so that a timer holding one library per corner finds them (runs/release.rst).
+Release 1.1 is the current release. It takes the block's power at the sign-off workload from
+399.5 mW to 338.02 mW (goal 359.5 mW) at the same targets, outline, pins, function and latencies.
+Its design change is a clock gate in each of the slice's four SRAM wrappers, open only in cycles with
+an access (review rows PR1 to PR9 in doc/design_review.rst; choice and estimates in runs/power.rst),
+with the slice's tree adapted to it (stems of at most 70 um, tree cells 2.7 um off the SRAMs) and a
+second ECO round that sizes drivers on extracted wires (runs/eco.rst). Release 1.0.1 had the layout
+of release 1.0 and replaced it for the hand-off views, whose SRAM derates release 1.0 wrote in an
+order that changed from one build to the next (runs/release.rst).
 
 | release | commit | date | what changed | signed off by |
 |---|---|---|---|---|
 | 1.0 | dff5850 | 2026-12-24 | first release | `make signoff` in one go from a fresh clone and `signoff run --release` on both levels (runs/release.rst, release 1.0) |
 | 1.0.1 | 802dfb2 | 2026-12-24 | hand-off SDC written in a fixed order; layout and figures of 1.0 | the same on commit 802dfb2 (runs/release.rst, release 1.0.1) |
+| 1.1 | 0967272 | 2026-12-25 | SRAM clock gates, slice tree stems of at most 70 um and a 2.7 um halo, ECO second round; block 338.0 mW | the same on commit 0967272 (runs/release.rst, release 1.1) |
 
 A release is named by its commit in this list. Git tags do not travel with the branch, so none is
 relied on.
 
-Release 1.1, which takes the block's power at the sign-off workload from 399.5 mW to at most
-359.5 mW at the same targets, outline, pins and function, is in progress and not released. Its
-design change is a clock gate in each of the slice's four SRAM wrappers, open only in cycles with an
-access (review rows PR1 to PR9 in doc/design_review.rst; choice and estimates in runs/power.rst),
-with the slice's tree adapted to it (stems of at most 70 um, tree cells 2.7 um off the SRAMs) and a
-second ECO round that sizes drivers on extracted wires (runs/eco.rst). In the development build on
-this machine, the slice (run slice-route-13) gives SIGNOFF PASS at 39.81 mW against 47.50 mW, with
-setup +19.4 ps and hold +8.0 ps, and its hand-off views are committed. The top on those views (run
-top-route-8) gives SIGNOFF PASS at 338.02 mW for the block (goal 359.5 mW), with setup +28.6 ps
-and hold +8.0 ps, and every own check passes. Release 1.1 still needs `make signoff` in one go from a fresh clone
-and `signoff run --release` on both levels; until then, release 1.0.1 is the one to use, and the
-figures in the table below under release 1.1 are those of the development build.
-
-From a fresh clone of commit 802dfb2 with an empty build folder, `make signoff` ran in one go in
-198.6 minutes and passed: both levels to GDS with their ECO rounds, the hand-off views, `signoff run`
+From a fresh clone of commit 0967272 with an empty build folder, `make signoff` ran in one go in
+198.7 minutes and passed: both levels to GDS with both ECO rounds, the hand-off views, `signoff run`
 with SIGNOFF PASS on `mce_slice` and on `mce_top`, and every own check. `signoff run --release` then
-gave SIGNOFF PASS on both levels of that build (runs/release.rst). The routed `6_final.def` of both
-levels is byte for byte that of a build of release 1.0's commit made beside it, and every figure that the build printed
-equals release 1.0's, so the figures below for releases 1.0 and 1.0.1 come from runs slice-route-11
-and top-route-7 (runs/fifth_pass.rst, runs/runs.rst) and hold for both. Those for release 1.1 come
-from runs slice-route-13 and top-route-8 of the development build at commit 78f4d00 (later commits change only records and committed views), and their
-sign-off runs and own checks (runs/power.rst, runs/runs.rst). The earlier passes are recorded in
+gave SIGNOFF PASS on both levels of that build (runs/release.rst, release 1.1). Its routed
+`6_final.def` at both levels is byte for byte that of runs slice-route-13 and top-route-8 (the
+development build at commit 78f4d00, whose build files commit 0967272 keeps), and every figure that
+it printed equals theirs, so the figures below for release 1.1 come from that release run and from
+runs slice-route-13 and top-route-8 (runs/power.rst, runs/runs.rst). Those for releases 1.0 and 1.0.1
+come from runs slice-route-11 and top-route-7 (runs/fifth_pass.rst, runs/runs.rst): release 1.0.1's
+release run reproduced them, and a new build of its commit beside the 1.1 release run gave the same
+`6_final.def` at both levels, so release 1.0.1 still builds from its commit. The earlier passes are recorded in
 runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
 
 RTL freeze is declared at commit 4d41a13, and coverage runs in CI from here on. A later RTL change
@@ -62,7 +55,7 @@ and the scan enable that reaches it, for the reason in runs/power.rst (the SRAM 
 clock edge; the workload accesses them in 18 to 36% of cycles). The bench changed after the freeze, in commit cf25fd9, where three scoreboard faults found
 at seeds outside the twelve runs were mended (runs/bench.rst).
 
-| target | bound | releases 1.0 and 1.0.1 | release 1.1 development build | run of the 1.1 build |
+| target | bound | releases 1.0 and 1.0.1 | release 1.1 | run of release 1.1 |
 |---|---|---|---|---|
 | power at the sign-off workload (TT) | at most 359.5 mW for release 1.1 (goal in signoff/mce_top.toml; 42.5 mW a slice) | block 399.5 mW, slice 47.50 mW | block 338.02 mW, slice 39.81 mW | top-route-8, slice-route-13 (sign-off) |
 | slice power by kind | - | SRAM views 11.53, tree 6.42, flops 4.16, repair 1.80, gates 0.80, logic 0.78, SRAM estimates 22.0 mW | SRAM views 3.80, tree 6.76, flops 3.91, repair 1.74, gates 0.86, logic 0.74, SRAM estimates 22.0 mW | runs/power.rst |
@@ -93,11 +86,13 @@ Closed:
 - Testbench: all twelve runs pass at both levels, on RTL and on the final netlists (sign-off gatesim
   at both levels), and 500 further random seeds pass on RTL. Coverage is 100% of lines and branches
   at both levels.
-- Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-11) and SIGNOFF PASS on
-  `mce_top` (top-route-7), with signoff/pending empty; for the release 1.1 development build, SIGNOFF
-  PASS on `mce_slice` (slice-route-13) and on `mce_top` (top-route-8), each run with `--record`.
-- Releases 1.0 (commit dff5850) and 1.0.1 (commit 802dfb2): each by `make signoff` in one go from a
-  fresh clone, then `signoff run --release` with SIGNOFF PASS on both levels (runs/release.rst).
+- Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-13) and on `mce_top`
+  (top-route-8), each run with `--record`, with signoff/pending empty; both levels' power goals
+  (42.5 mW a slice, 359.5 mW the block) pass. Releases 1.0 and 1.0.1 signed off on slice-route-11
+  and top-route-7.
+- Releases 1.0 (commit dff5850), 1.0.1 (commit 802dfb2) and 1.1 (commit 0967272): each by `make
+  signoff` in one go from a fresh clone, then `signoff run --release` with SIGNOFF PASS on both levels
+  (runs/release.rst).
 - Hand-off views come out the same from every build: `scripts/handoff_repeat.sh` writes the text
   views again in sessions of their own and with each corner's Liberty files in reverse order, and
   fails on release 1.0's SDC writer (`--fault`). On the release 1.1 development build all 42
@@ -113,18 +108,16 @@ Closed:
 - Static drop passes at both levels (slice M6 pins 0.576 um every 5.4 um, top M7 every 5.4 um).
 - Both levels routed to GDS with no router violation; LVS and DRC pass at both levels (the slice's
   GDS cells take the prefix mce_slice_, runs/gds_names.rst).
-- Power: slice 47.5 mW, top 399.5 mW with the eight slices in releases 1.0 and 1.0.1; slice
-  39.81 mW, top 338.02 mW in the release 1.1 development build (sign-off power, typical corner,
-  workload activity), under the goals of 42.5 and 359.5 mW that sign-off judges.
+- Power: slice 39.81 mW, top 338.02 mW with the eight slices in release 1.1, against 47.5 mW and
+  399.5 mW in releases 1.0 and 1.0.1 (sign-off power, typical corner, workload activity), under the
+  goals of 42.5 and 359.5 mW that sign-off judges.
 - Hand-off views from the final databases (`make handoff`); the text views (LEF, Liberty, SDC) are
   committed under handoff/ and sign-off's `rebuilt` check compares them with the views built again.
 - Own scripts for the targets that sign-off does not measure: flat timing, clock insertion and skew,
   SLVT share, slice utilization, scan shift and gate-level latency, each with a planted fault under
   `[[fault]]` in signoff/mce_top.toml, all seen to fail on their faults.
 
-Open in release 1.1 (development build):
-- Release 1.1 is not released: `make signoff` in one go from a fresh clone and `signoff run
-  --release` on both levels remain to be run on the commit that holds its hand-off views.
+Open in release 1.1:
 - The saving rests on the SRAM views, which charge 1.345 pJ on every clock edge: a memory whose own
   power follows its enable would show less of it, and a workload with more line-buffer accesses
   opens the gates more often (review row PR7; runs/power.rst).
@@ -138,16 +131,17 @@ Open in release 1.1 (development build):
   grid itself was not changed.
 - The ECO's second round has moved no clock pin in a build: its leaf moves were tried only on copies
   (runs/eco.rst, second round), and their effect on the slice's views was not measured.
-- The slice's mutant survivors are now numbered 3, 31 and 96: the wrappers' change renumbered
-  release 1.0's 32 (the completion's error bit), which is the same mutant; the bench is locked for
-  this release, so no new test answers them.
+- The mutant survivors are now numbered 3, 31 and 96 at the slice and 9 and 106 at the top: the
+  wrappers' scan enable renumbered release 1.0's 32 (the completion's error bit) and 107
+  (`stage1_valid` stuck at 1 in the logic of `stage2_time`), which are the same mutants; the bench is
+  locked for this release, so no new test answers them.
 
 Open, and left open by release 1.0.1:
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair: with
   them, the repair stopped on GRT-0703 in the incremental global route, and which move causes it was
   not isolated (runs/fifth_pass.rst).
-- Mutant survivors: three at the slice (3, 32, 96) and two at the top (9, 107), each argued in
-  runs/mutants.rst from reading and none answered by a test at the pins.
+- Mutant survivors: three at the slice (3, 32, 96) and two at the top (9, 107) in release 1.0's
+  numbering, each argued in runs/mutants.rst from reading and none answered by a test at the pins.
 - The slice's clock-gate copies take the original gate's enable nets unbuffered; the ECO round
   buffers them afterwards, where the tree script could do it first.
 - The thinnest margins: the return lanes of slice 4 into the window (+20.5 ps of setup in flat
@@ -227,8 +221,9 @@ Other targets:
 | `make pictures`, `make pictures-routed` | layout pictures of the placed and the routed levels |
 | `make -f tb/tb.mk bench`, `make model` | the twelve bench runs locally, and the protocol models |
 
-`make signoff` ran in one go from an empty build folder on commit 802dfb2 (release 1.0.1) in 198.6
+`make signoff` ran in one go from an empty build folder on commit 0967272 (release 1.1) in 198.7
 minutes on this machine (15 cores, 8 threads a flow stage, with other runs beside it), most of it in
-detailed routing and in the top's sign-off run; `signoff run --release` took 26.4 minutes on the
-slice and 51.0 minutes on the top (runs/release.rst). The repeat check of the hand-off views
-(`scripts/handoff_repeat.sh`, about 22 minutes) runs outside `make signoff`.
+detailed routing, the two ECO rounds of each level and the top's sign-off run; `signoff run
+--release` took 22.0 minutes on the slice and 45.9 minutes on the top (runs/release.rst, release
+1.1). The repeat check of the hand-off views (`scripts/handoff_repeat.sh`, about 22 minutes) runs
+outside `make signoff`.
