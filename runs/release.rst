@@ -122,7 +122,8 @@ drc again ran on 331 of its 1,652 windows.
 
 The mutant draws leave the survivors of the development build: 3, 31 and 96 at the slice, and 9
 and 106 at the top. The slice's 31 is release 1.0's 32 and the top's 106 is release 1.0's 107, the
-same mutants renumbered by the scan enable that the SRAM wrappers now take (31: the completion's
+same mutants in the draw over release 1.1's RTL, whose wrappers and their scan enable changed the
+numbering (31: the completion's
 error bit; 106: ``stage1_valid`` stuck at 1 in the logic of ``stage2_time``, at line 435 of
 ``rtl/mce_tracker.sv``, which was line 433). runs/mutants.rst gives the argument for each; the bench
 is locked for this release, so no new test answers them.

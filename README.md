@@ -132,7 +132,7 @@ Open in release 1.1:
 - The ECO's second round has moved no clock pin in a build: its leaf moves were tried only on copies
   (runs/eco.rst, second round), and their effect on the slice's views was not measured.
 - The mutant survivors are now numbered 3, 31 and 96 at the slice and 9 and 106 at the top: the
-  wrappers' scan enable renumbered release 1.0's 32 (the completion's error bit) and 107
+  RTL change of release 1.1 renumbered release 1.0's 32 (the completion's error bit) and 107
   (`stage1_valid` stuck at 1 in the logic of `stage2_time`), which are the same mutants; the bench is
   locked for this release, so no new test answers them.
 
