@@ -83,17 +83,17 @@ Result
    slow     u_slice5        7869     494.1     561.5      67.4
    slow     u_slice7        7869     477.0     544.4      67.4
 
-====================================== =================== ===================
-figure                                 top-route-4         top-route-5
-                                       on slice-route-6    on slice-route-9
-====================================== =================== ===================
-insertion at SS / TT / FF (ps)         627.4 / 518.3 / -   561.5 / 458.2 / 404.0
+====================================== ==================== ===================
+figure                                 top-route-4          top-route-5
+                                       on slice-route-6     on slice-route-9
+====================================== ==================== ===================
+insertion at SS / TT / FF (ps)         627.4 / 518.3 / -    561.5 / 458.2 / 404.0
 skew at SS / TT / FF (ps)              100.5 / 97.2 / 100.2 84.5 / 78.0 / 74.5
-top's own registers at SS (ps)         581 to 627          486.7 to 517.3
-slice clock pin slew at TT (ps)        145.2 (89 pins)     41.6 (none over)
-top hold at FF, sign-off (ps)          -6.3 (27)           passes
-flat hold at FF (ps)                   -37.2 (335)         -1.1 (24)
-====================================== =================== ===================
+top's own registers at SS (ps)         581 to 627           486.7 to 517.3
+slice clock pin slew at TT (ps)        145.2 (89 pins)      41.6 (none over)
+top hold at FF, sign-off (ps)          -6.3 (27)            passes
+flat hold at FF (ps)                   -37.2 (335)          -1.1 (24)
+====================================== ==================== ===================
 
 The gain in insertion comes from the top's side. The top's own tree no longer needed a delay buffer
 (its mean came 10 ps before the slices' at the clock stage), so its registers now sit inside the

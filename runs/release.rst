@@ -149,6 +149,62 @@ loaded the fast view gets the slow delays. Both levels' Liberty views are alread
 ``CORNERS`` holding one corner). Only the hand-off SDC's session loads all three corners, for the
 reference register (release 1.0.1, corner order, below).
 
+Corner order on release 1.1's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 measured the reference register's offset at the slice only (corner order, below). After
+release 1.1, ``scripts/corner_order_probe.sh`` was extended to both levels and both modes
+(``PROBE_LEVEL``, ``PROBE_MODE``) and run on this build (slice-route-13, top-route-8; the sums
+above). It reads the reference register of each clock from the committed hand-off SDC, times seven
+sessions (each corner alone, the three corners in three orders, and SS with FF, the pair that the
+flow's own stages load) and writes every register's rising clock arrival; then
+``scripts/corner_order_combine.py`` ranks the registers on the arrivals of the one-corner sessions,
+as sign-off's ``at_mean_arrival`` ranks them within one session. No view or constraint changed.
+
+The committed register's largest offset from the mean, each corner timed alone, against the best
+register on the same arrivals:
+
+============ ===== ===================================== ======================= ===================
+level        clock hand-off SDC's register               offset SS / TT / FF     best register's
+                                                         (ps), worst             worst (ps)
+============ ===== ===================================== ======================= ===================
+slice, func  clk   ``u_translate.header_addr[15]``       -0.02 / -0.13 / -0.42   0.21
+slice, shift clk   ``u_tracker.done[187]``               +0.04 / +0.08 / -0.02   0.05
+top, func    clk   ``u_read_hold.gen_slot[5].hdr_q[3]``  +0.59 / -0.19 / -0.54   0.59 (the same)
+top, func    pclk  ``u_apb_bridge.access_wdata[10]``     -0.05 / +0.03 / +0.07   0.07
+top, shift   clk   ``u_window.mem_write_data[0]``        -0.24 / +0.50 / +0.98   0.21
+top, shift   pclk  ``u_apb_bridge.access_wdata[10]``     -0.05 / +0.03 / +0.07   0.07
+============ ===== ===================================== ======================= ===================
+
+Choosing the register in a session with three corners loaded costs at most 0.98 ps of port budget
+(the top's clk in shift, whose budgets are 400 and 4,500 ps). The hand-off SDCs are kept as they
+are, and the open item on the top's offset is closed by this measurement. In the shift mode the
+timer finds an upright active edge at 2,371 of the slice's 7,865 registers and 2,336 of the top's
+6,805, so the mean there is over those; this is how sign-off's helper counts them and was not
+looked into further.
+
+The same sessions give each corner's worst slack. A corner timed first, or alone, gives sign-off's
+figures (slice setup +19.44 ps at SS and hold +8.01 ps at FF; top +28.61 and +8.00 ps). A corner
+loaded after another is timed differently, in both directions:
+
+=============================== ====================== ======================
+session (corners in order)      slice func (ps)        top func (ps)
+=============================== ====================== ======================
+SS alone: setup at SS           +19.44                 +28.61
+FF, TT, SS: setup at SS         -19.16                 -14.42
+TT, SS, FF: setup at SS         +7.47                  +17.65
+FF alone: hold at FF            +8.01                  +8.00
+SS, FF (the flow's): hold at FF +6.34                  +4.87
+SS, TT, FF: hold at FF          +6.34                  +4.87
+=============================== ====================== ======================
+
+The mean clock arrival at FF is 5.9 ps (slice) and 10.4 ps (top) earlier with SS loaded first. The
+flow's stages load SS and then FF, so their SS figures are sign-off's and their FF hold is 1.7 ps
+(slice) and 3.1 ps (top) worse than sign-off's: the flow's hold repair works on a pessimistic view
+at this build, which costs some hold buffers and hides no miss. The shift mode shows the same
+(top hold at FF +8.00 alone, +4.87 after SS). The probe fails on a references file that names a
+register without arrivals, on an arrivals file without rows, and on a mode without constraints.
+
 Release 1.0.1
 -------------
 
@@ -307,7 +363,8 @@ the timer's behaviour with several corners loaded. It is the same effect that th
 avoid by writing each corner in a session of its own. The hand-off SDC's register is therefore the
 one nearest the mean at SS. At TT and FF it is chosen on arrivals 2.3 and 4.9 ps off. With
 ``PROBE_REFERENCE`` set to it, the same probe puts it +0.02, -0.25 and -0.54 ps from the mean at SS, TT
-and FF, each corner timed alone. The top's register was not measured. The release leaves this open,
+and FF, each corner timed alone. The top's register was not measured here (it was after release
+1.1: corner order on release 1.1's layout, above). The release leaves this open,
 because choosing the register from one-corner sessions changes the hand-off SDCs and the port paths
 that a chip team times. The flow's own stages also load SS and FF together, so
 their FF figures are likely off in the same way, which was not measured. Sign-off times each corner

@@ -47,6 +47,8 @@ come from runs slice-route-11 and top-route-7 (runs/fifth_pass.rst, runs/runs.rs
 release run reproduced them, and a new build of its commit beside the 1.1 release run gave the same
 `6_final.def` at both levels, so release 1.0.1 still builds from its commit. The earlier passes are recorded in
 runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
+Commits after 0967272 change records, documents and the corner-order probe (a script that no
+build or check runs), so no build input and no figure of release 1.1.
 
 RTL freeze is declared at commit 4d41a13, and coverage runs in CI from here on. A later RTL change
 needs a reason from a report, a review or a failing test, recorded in runs/. The RTL has changed once
@@ -144,19 +146,22 @@ Open, and left open by release 1.0.1:
   numbering, each argued in runs/mutants.rst from reading and none answered by a test at the pins.
 - The slice's clock-gate copies take the original gate's enable nets unbuffered; the ECO round
   buffers them afterwards, where the tree script could do it first.
-- The thinnest margins: the return lanes of slice 4 into the window (+20.5 ps of setup in flat
-  timing) and the dn links' hold (+3.3 ps at FF).
+- The thinnest port margins in flat timing: in release 1.0 the return lanes of slice 4 into the
+  window (+20.5 ps of setup) and the dn links' hold (+3.3 ps at FF); in release 1.1 the dn links'
+  setup (+49.6 ps, slice 3) and the lanes out of slice 4 (+53.6 ps) (doc/bus_plan.rst).
 - What sign-off reads only in part, by its own notes (runs/release.rst): drc runs the deck on a fifth
   of the die's 10 um windows (36 of 169 at the slice, 331 of 1,652 at the top), lvs traces metal to
   pins with no device extraction, equivalence is compared in functional mode only, paths and power
   through the SRAMs are estimates from typical-only views, and power leaves out glitches.
 - The hand-off SDC's port budgets count from the register nearest the mean clock arrival in one
-  session with SS, TT and FF loaded. In such a session the timer's TT and FF arrivals are 2.3 and
-  4.9 ps off those of a session with that corner alone, and another corner order picks another
-  register (runs/release.rst, corner order). The slice's register is within 0.54 ps of the mean
-  at every corner timed alone; the top's was not measured. The flow's stages also load SS and FF
-  together, so their FF figures are likely off in the same way (not measured); sign-off times each
-  corner on its own.
+  session with SS, TT and FF loaded, where the timer's TT and FF arrivals are off those of a
+  session with that corner alone. Measured on release 1.1's layout at both levels and in both modes,
+  each corner timed alone, the committed registers are at most 0.98 ps off the mean (the top's clk
+  in shift; 0.59 ps in func), so the SDCs stay as they are. The flow's stages load SS and then FF:
+  their SS figures equal sign-off's, and their FF hold is 1.7 ps (slice) and 3.1 ps (top) worse than
+  sign-off's, a pessimistic view that hides no miss (runs/release.rst, corner order on release
+  1.1's layout). A corner loaded after two others was seen 38 ps off in setup; the project's own
+  timing checks and the Liberty views time one corner per session.
 - The timer also writes Liberty clock edges and output pins, and the LEF's obstruction layers, in
   address order. No run has shown a difference, but the writers give no guarantee.
 - scripts/ci.sh runs the slice's mutants at 8 jobs after the flows; it was left as it stands.
@@ -214,7 +219,7 @@ Other targets:
 | `make slice-eco`, `make top-eco` | an ECO round on the routed database (flow/eco.mk); slice-views and sign-off take its output |
 | `make handoff`, `make handoff-commit` | hand-off views of both levels from the final databases into build/handoff (doc/integration.rst), and the text views copied to handoff/ |
 | `bash scripts/handoff_repeat.sh` | writes the text hand-off views again from the final databases, twice and with each corner's Liberty files reversed, and compares them; `--fault` runs release 1.0's SDC writer, which fails |
-| `bash scripts/corner_order_probe.sh` | the slice's mean clock arrival and reference register with each corner alone and with the corners in three orders |
+| `bash scripts/corner_order_probe.sh` | mean clock arrival, reference registers and worst slacks of one level (`PROBE_LEVEL`) in one mode (`PROBE_MODE`), with each corner alone, the corners in three orders and SS with FF; ranks the registers on the one-corner arrivals |
 | `python3 scripts/bus_layers.py` | routed length of each bus by layer, from a level's final DEF (doc/bus_plan.rst) |
 | `make levels-picture` | the picture above, from both levels' final databases |
 | `make bump-sources` | writes signoff/mce_top.bumps.toml, the bump feed points of the top's drop run |
