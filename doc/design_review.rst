@@ -262,8 +262,11 @@ case.
      - The gate takes a leaf's place: its ``CLK`` joins the net that feeds the nearest ungated leaf
        buffer, as the tree's gate copies do, and its ``SE`` joins the nearest ``scan_en`` branch.
        Flops join ungated leaves only.
-     - specification, Spare cells. Not yet run: a trial that uses a group's gate and flops, with the
-       scan shift simulation and the spread at SS, TT and FF
+     - specification, Spare cells. Run on the second metal-only trial (runs/eco_trial.rst), which
+       uses group 13's gate and both flops: sign-off's ``frozen``, ``equiv``, ``routing``, ``drc``,
+       ``lvs`` and timing pass, every chain shifts with the right polarity, and the spare flops are
+       clocked 1.5 to 3.3 ps ahead of the leaf's registers at SS, TT and FF, with the slice's spread
+       unchanged at SS and FF
    * - SC3
      - The plan gave no capacity. A bit of a late fix takes the flop and one gate (``SDFHx1`` has only
        ``QN``), so a group makes about two bits, a 32-bit register takes 16 of a slice's 27 groups over
@@ -301,8 +304,11 @@ case.
        AND only from an active-high reset, and the design distributes ``rst_n``, active low.
      - minor
      - For a reset value of 0 the input is ``NAND2(rst_n, x)``, for 1 it is ``NOR2(x, INV(rst_n))``.
-     - specification, Spare cells. Not yet run: a trial register with reset, in the four-state
-       simulation
+     - specification, Spare cells. Run on the second metal-only trial (runs/eco_trial.rst): both
+       reset values come out of an all-X start in the four-state check
+       (``scripts/spare_flop_xcheck.sh``), which fails on the first recipe (``--fault and_reset``).
+       The trial also found that a gated register's enable must take the reset, now in the
+       specification
    * - SC7
      - The reason given for LVT (a path with slack to spare needs no more speed) argues for RVT, which
        leaks a tenth as much (2.7 against 26 nW a group at TT).

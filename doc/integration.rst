@@ -318,7 +318,10 @@ timing. Used spares then fail ``make spare-check`` as in use, which is what it i
 A spare flop, when used, gets its clock, reset and scan path by metal as the specification gives:
 ``CLK`` from the nearest ungated leaf net, a synchronous reset through one gate in front of ``D``
 (``NAND2`` with ``rst_n`` for a reset to 0), and a splice into the nearest chain, which adds an
-inversion to that chain.
+inversion to that chain. For a gated register the group's clock gate takes its clock from the net
+above the nearest ungated leaf buffer, and its enable takes the reset as a term. A second trial built
+two such registers from one group (``eco/slice_flop_trial.changes``) and passed the same sign-off
+checks, a four-state reset run and the scan shift of every chain (runs/eco_trial.rst).
 
 A metal change inside the slice leaves its LEF abstract as it is (runs/eco_trial.rst), so the top
 keeps its floorplan and routing. The top takes the changed slice's GDS in its merge, and flat timing
@@ -340,9 +343,11 @@ These are the open items of the README, for runs slice-route-14 and top-route-9.
 - The power saving of release 1.1 rests on the SRAM views, which charge 1.345 pJ on every clock edge;
   a memory whose own power follows its enable shows less of it, and a workload with more line-buffer
   accesses opens the SRAM clock gates more often (runs/power.rst).
-- The metal-only ECO stage was tried on the slice only, with two spare inverters. No trial has used
-  a spare flop or clock gate, and sign-off's DRC sample did not hold the trial's change
-  (runs/eco_trial.rst). Even that trial changed the slice's Liberty, by at most 0.013 ps, so a
+- The metal-only ECO stage was tried on the slice only: two spare inverters in a data net, and two
+  gated registers built from a group's clock gate and flops. Sign-off's DRC sample did not hold the
+  first trial's change (runs/eco_trial.rst). ``make scan-shift`` and ``make spare-check`` count used
+  spares as in use or tied off, so both fail after such an ECO until they are given the list of
+  spares in use. Even that trial changed the slice's Liberty, by at most 0.013 ps, so a
   changed slice comes with new timing views as well as its GDS, netlist and SPEF.
 - The SDCs' port budgets count from a register chosen in one session with SS, TT and FF loaded, where
   the timer's TT and FF clock arrivals are a few ps off those of a session with that corner alone

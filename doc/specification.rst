@@ -502,7 +502,9 @@ for, timed again at sign-off.
   its ``SE`` joins the nearest ``scan_en`` branch, and its ``GCLK`` clocks the flops.
 - reset: every reset is synchronous and ``rst_n`` is active low. The flop's ``QN`` is the register's
   value, so for a reset value of 0 the input is ``NAND2(rst_n, x)``, and for 1 it is
-  ``NOR2(x, INV(rst_n))``, with the inverter shared by the group.
+  ``NOR2(x, INV(rst_n))``, with the inverter shared by the group. A gated register clocks only while its gate is
+  open, so the gate's enable takes the reset as a term, ``NAND2(INV(e), rst_n)``, and the register
+  resets whatever its enable does during reset (runs/eco_trial.rst, second trial).
 - scan: its ``SE`` joins the nearest ``scan_en`` branch, and the flop is spliced into the nearest chain
   between two neighbours (the earlier flop's ``QN`` to the spare's ``SI``, the spare's ``QN`` to the
   later flop's ``SI``). The chain then has one more inversion, which the scan shift check reads from

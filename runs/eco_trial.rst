@@ -174,6 +174,134 @@ Not checked
   slack are on other paths.
 - The round's refusals were tried on the stand-in only (see below), not again on this database.
 
+Second trial: a used spare flop and clock gate
+----------------------------------------------
+
+The first trial used two inverters. The recipes that the specification gives for a used spare flop
+(its clock, reset and scan path) and for a gated register (review rows SC2 and SC6) were tried
+next, on the same start copy of slice-route-14, as a variant of its own (``make slice-eco-metal
+ECO_METAL_VARIANT=eco_flop ECO_METAL_CHANGES=eco/slice_flop_trial.changes``). The trial is not
+released.
+
+Change
+~~~~~~
+
+The change list builds two gated shadow registers from group 13, at (61.9, 61.7) um among the
+tracker's ``busy`` and ``stale`` registers. They copy two of the tracker's register values and are read
+by nothing but the scan chain, so the function stays as it was:
+
+- the clock gate: ``spare_13_gate/CLK`` joins ``clk_tap_261_out``, the net that feeds the nearest
+  ungated leaf buffer (``clk_leaf_121``, 1.4 um away), ``SE`` joins the nearest ``scan_en`` branch
+  (``net9714``, 2.6 um), and ``GCLK`` clocks both flops. The enable is ``u_tracker.stale[118]``'s
+  ``QN`` OR the reset, ``NAND2(INV(e), rst_n)`` with ``spare_13_inv_1`` and ``spare_13_nand_1``;
+- ``spare_13_flop_0``, reset value 0: ``D = NAND2(rst_n, x)`` with ``spare_13_nand_0``, where x is
+  ``u_tracker.busy[118]``'s ``QN``;
+- ``spare_13_flop_1``, reset value 1: ``D = NOR2(x, INV(rst_n))`` with ``spare_13_nor_0`` and
+  ``spare_13_inv_0``, where x is ``u_tracker.busy[121]``'s ``QN``;
+- reset: ``rst_n`` is the nearest branch of the slice's local reset (``net13570``, 13.1 um away,
+  the inverse of ``u_station.bc_out_rst_n``'s ``QN``);
+- scan: both flops' ``SE`` on ``net9714``, spliced into a chain between ``u_tracker.busy[117]`` and
+  ``u_tracker.stale[118]``, whose ``SI`` moves to the second spare's ``QN``.
+
+A gated register with a synchronous reset clocks only while its gate is open, so its gate must open
+during reset. The specification's recipe did not say so; the trial's enable takes the reset as a term,
+and the specification now says it (Spare cells).
+
+The round touched 16 nets: the 8 new ones, the group's tie-low net, the four data and enable nets that
+gained a load, ``net13570``, ``net9714`` and ``clk_tap_261_out``. Their wires were removed and routed
+again in full, the clock net with its non-default rule. The router left 1 violation after its first
+pass and none after the second, changed no kept wire, and the antenna check found none. Every one of
+the 86,480 instances kept its master, place and orientation, after the changes and after routing.
+The round took 13.4 minutes and the report and GDS 2.2 minutes on 4 threads, beside two builds on
+8 threads each.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/mce_slice_eco_flop_trial.toml --only frozen,equiv,routing,drc,lvs,timing -j 4``
+ended with ``SIGNOFF PARTIAL`` (13 passed; ``--only`` leaves the other checks out). The
+configuration keeps base layers, pins, outline, logic and netlist, with the spare cells and
+``u_tracker.stale[118]`` excepted; ``frozen`` found no change beyond them (``except`` allowed 3 in the
+logic and 9 in the netlist). ``equiv`` passed with the two new registers, which the functional mode
+leaves unread. Against the sign-off run of configuration ``mce_slice`` on the start:
+
+==================================== ================= =================
+figure                               start             trial
+==================================== ================= =================
+worst setup slack, SS                17.96 ps          18.10 ps
+worst hold slack, FF                 5.27 ps           5.27 ps
+shift mode, worst setup / hold       5,235.3 / 5.27 ps 5,235.4 / 5.27 ps
+mean clock arrival at SS             241.86 ps         241.90 ps
+clock skew (sign-off clocks)         51.27 ps          51.28 ps
+worst clock pin slew at TT           36.8 ps           36.8 ps
+timed endpoints                      37,136            37,146
+wire length                          466,945.69 um     466,978.17 um
+vias                                 471,302           471,370
+cells added, removed, resized, moved not run           0, 0, 0, 0
+nets rerouted                        not run           16
+==================================== ================= =================
+
+Four-state reset and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_flop_trial.sh`` writes the gate netlists of the trial and of the top's final
+database and runs the checks below on them. The four-state check (``scripts/spare_flop_xcheck.sh``,
+Icarus Verilog on zero-delay models written from the kit's Liberty by
+``scripts/gate_cells.sh``) holds ``rst_n`` low from an all-X start with every other
+input open, and after 8 cycles reads both shadow registers:
+
+.. code-block:: text
+
+   FLOPTRIAL spare_13_flop_0 (reset value 0) is 0
+   FLOPTRIAL spare_13_flop_1 (reset value 1) is 1
+   FLOPTRIAL u_station.bc_out_rst_n (the slice's local reset) is 0
+   FLOPTRIAL PASS
+
+It fails on the start netlist (both flops X, their clock tied low), with ``--fault gate_closed`` (the
+gate's enable on the tie-low net: both X) and with ``--fault and_reset`` (the review's first reset
+recipe, an AND of ``rst_n`` and the data: ``spare_13_flop_0`` comes out 1). With the enable alone,
+without the reset term, it still passes here, because ``u_tracker.stale[118]`` resets to a ``QN`` of 1
+and so opens the gate; an enable that is 0 in reset would leave the registers at X, as the
+``gate_closed`` fault shows.
+
+``scripts/scan_shift.sh`` on the trial's slice netlist shifted every chain of the slice alone and of
+the top with its eight slices, with the right polarity: the slice's chain 0 is now 3,934 flops and
+non-inverting, the spliced pair adding two flops and two inversions. It still reports two misses,
+by design: it counts flops named ``spare_*`` apart as tied off, so it finds 7,865 scan flops in the
+slice's netlist and 7,867 on its chains (69,799 and 69,815 with the top). After a real ECO that uses a
+spare flop, the check needs the list of spare flops in use, like ``make spare-check`` (below).
+
+Timing
+~~~~~~
+
+``scripts/spare_flop_timing.tcl`` (run by ``scripts/spare_flop_trial.sh``, one corner a session, on
+the round's own extraction) gives the rising clock arrivals and the worst paths through the spares.
+In the functional mode the gate's clock reaches the spare flops 1.5 ps (SS) to 3.3 ps (FF) ahead of
+the leaf's registers:
+
+==================================== ================== ================= =================
+functional mode                      SS                 TT                FF
+==================================== ================== ================= =================
+arrival at ``spare_13_gate/CLK``     229.1 ps           185.8 ps          163.3 ps
+arrival at the spare flops           248.9 ps           199.9 ps          174.0 ps
+arrival at ``busy[117]`` (leaf 121)  250.4 ps           202.4 ps          177.3 ps
+registers' mean (7,867)              241.9 ps           199.5 ps          178.2 ps
+registers' earliest / latest         214.3 / 262.6 ps   170.8 / 220.4 ps  148.2 / 199.5 ps
+setup / hold into the flops' ``D``   +363.7 / +60.3 ps  +532.8 / +40.5 ps +624.1 / +26.3 ps
+hold into the spliced ``SI`` pins    +34.4 ps           +16.7 ps          +8.1 ps
+setup / hold into the gate's ``ENA`` +340.0 / +123.4 ps +508.8 / +83.8 ps +606.0 / +60.7 ps
+==================================== ================== ================= =================
+
+The earliest and latest registers are those of the start database, timed by the same script at SS
+and FF, so the spread over all registers stays 48.3 ps at SS. The new pin on
+``clk_tap_261_out`` delayed leaf 121 by 1.5 ps at FF (175.8 to 177.3 ps at ``busy[117]``). The hold
+slack into ``u_tracker.stale[118]/SI`` fell from +23.3 to +8.1 ps at FF, since the spare's ``QN``
+now drives it directly (the worst of the three spliced ``SI`` pins at every corner); sign-off's
+worst hold stays +5.27 ps elsewhere. In the shift mode the flow's
+timer finds no clock at the spare flops, because it disables the gate's rising arc with ``SE`` held
+at 1 (runs/shift_clock_sense.rst); sign-off times them, and its shift-mode figures above equal the
+start's within 0.2 ps.
+
 Stand-in trial
 --------------
 

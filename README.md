@@ -144,6 +144,14 @@ Closed:
   and passed sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and timing with its own
   configuration (signoff/mce_slice_eco_trial.toml, runs/eco_trial.rst). The slice's LEF did not
   change; its Liberty did, by at most 0.013 ps.
+- A second metal-only trial on slice-route-14 built two gated registers with synchronous reset from
+  one spare group (its clock gate, both flops and five gates), clocked from the net above the nearest
+  leaf and spliced into a scan chain, as the specification's recipes give (review rows SC2 and SC6).
+  It passed the same six sign-off checks (signoff/mce_slice_eco_flop_trial.toml), both reset values
+  came out of an all-X start in a four-state run that fails on the review's first reset recipe
+  (`scripts/spare_flop_xcheck.sh`), every chain shifted with the right polarity, and the spare flops
+  are clocked 1.5 to 3.3 ps ahead of their leaf's registers (runs/eco_trial.rst). The trial also
+  showed that a gated register's enable must take the reset, which the specification now says.
 - Rail vias: every follow-pin rail of both levels reaches the straps at least every 5.31 um, against
   39.3 um (slice) and 140.3 um (top) in release 1.1 (`make rail-vias`, runs/spare_cells.rst).
 - Clock pin slew: the slice's worst leaf crossed the tag table SRAM; the tree now cuts such leaves,
@@ -156,9 +164,11 @@ Closed:
 Open in release 1.2's development build:
 - Release 1.2 has not run from a clean checkout: its `make signoff` in one go and `signoff run
   --release` on both levels are still to come, and it is not in the list of releases.
-- The metal-only trial used two spare inverters. No trial has yet used a spare flop or clock gate,
-  so the recipes for a used flop's clock, reset and scan path (review rows SC2 and SC6) were not
-  run, and no ECO of the top was tried.
+- No metal-only ECO of the top was tried; both trials are on the slice.
+- `make scan-shift` counts flops named `spare_*` apart as tied off, so after an ECO that uses a spare
+  flop it reports two more flops on the chains than in the netlist (the second trial: 7,865 and
+  7,867), although every chain shifts. Like `make spare-check`, it will need the list of spares in
+  use (runs/eco_trial.rst).
 - Sign-off's DRC ran on 36 of the slice's 169 windows, and no window of the default draw or of
   `--seed 1`, `2` and `3` held the trial's change (runs/eco_trial.rst).
 - `make spare-check` counts a group with any cell in use as gone, so it fails after any metal ECO;
@@ -266,6 +276,7 @@ Other targets:
 | `make spare-check`, `make spare-tables` | the spare groups of both final databases, and their tables for the integration notes |
 | `make rail-vias` | the longest stretch of every follow-pin rail without a via to the straps, at both levels |
 | `make slice-eco-metal`, `make slice-eco-metal-abstract` | a metal-only ECO of the routed slice from a change list (`ECO_METAL_CHANGES`, default eco/slice_trial.changes), and the LEF of its result |
+| `bash scripts/spare_flop_trial.sh TRIAL_DB TOP_DB DIR` | the second trial's four-state reset check (`scripts/spare_flop_xcheck.sh`, with `--fault gate_closed` or `and_reset`), scan shift and timing at SS, TT and FF (runs/eco_trial.rst) |
 | `bash scripts/clock_sense_probe.sh` | the clock's sense at each kind of register of one level in one mode (runs/shift_clock_sense.rst) |
 | `make slice-eco`, `make top-eco` | an ECO round on the routed database (flow/eco.mk); slice-views and sign-off take its output |
 | `make handoff`, `make handoff-commit` | hand-off views of both levels from the final databases into build/handoff (doc/integration.rst), and the text views copied to handoff/ |
