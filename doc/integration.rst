@@ -345,7 +345,8 @@ These are the open items of the README, for runs slice-route-14 and top-route-9.
   accesses opens the SRAM clock gates more often (runs/power.rst).
 - The metal-only ECO stage was tried on the slice only: two spare inverters in a data net, and two
   gated registers built from a group's clock gate and flops. Sign-off's DRC sample did not hold the
-  first trial's change (runs/eco_trial.rst). ``make scan-shift`` and ``make spare-check`` count used
+  first trial's change; for the second, two draws held the spare group and passed
+  (runs/eco_trial.rst). ``make scan-shift`` and ``make spare-check`` count used
   spares as in use or tied off, so both fail after such an ECO until they are given the list of
   spares in use. Even that trial changed the slice's Liberty, by at most 0.013 ps, so a
   changed slice comes with new timing views as well as its GDS, netlist and SPEF.

@@ -302,6 +302,22 @@ timer finds no clock at the spare flops, because it disables the gate's rising a
 at 1 (runs/shift_clock_sense.rst); sign-off times them, and its shift-mode figures above equal the
 start's within 0.2 ps.
 
+DRC sample and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DRC deck of the run above drew 36 of the 169 windows, none holding group 13 (judged, as for the
+first trial, by the via shapes in each window's clip). ``signoff run
+signoff/mce_slice_eco_flop_trial.toml --only drc --seed N`` then ran with seeds 1, 2 and 3, each
+passing with 0 violations. Seed 2 drew the window from (58.6, 58.6) to (69.7, 69.7) um and seed 3
+the one from (58.6, 48.7) to (69.7, 63.5) um; each holds the whole group (60.8 to 62.5 um by 61.0 to
+62.4 um) and the new nets' pins on it. The rerouted
+long nets (``net13570``, ``net9714``, ``clk_tap_261_out``) reach other windows that no draw was
+checked for.
+
+Not run on this trial: sign-off's antenna, placement, structure, gate simulation, power and IR drop
+checks, ``make spare-check`` (which counts group 13 as in use, as for the first trial), the LEF and
+Liberty views of the result, and the flat timing of the top with the changed slice.
+
 Stand-in trial
 --------------
 

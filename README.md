@@ -170,7 +170,8 @@ Open in release 1.2's development build:
   7,867), although every chain shifts. Like `make spare-check`, it will need the list of spares in
   use (runs/eco_trial.rst).
 - Sign-off's DRC ran on 36 of the slice's 169 windows, and no window of the default draw or of
-  `--seed 1`, `2` and `3` held the trial's change (runs/eco_trial.rst).
+  `--seed 1`, `2` and `3` held the first trial's change; for the second trial, the draws of `--seed
+  2` and `3` held its spare group, and all four draws passed (runs/eco_trial.rst).
 - `make spare-check` counts a group with any cell in use as gone, so it fails after any metal ECO;
   with the trial's group in use, a row point lay 29.0 um from a complete group.
 - The slice's mean clock arrival at its port registers is 241.9 ps at SS against the
