@@ -348,12 +348,13 @@ These are the open items of the README, for runs slice-route-14 and top-route-9.
   first trial's change; for the second, two draws held the spare group and passed
   (runs/eco_trial.rst). ``make scan-shift`` and ``make spare-check`` count used
   spares as in use or tied off, so both fail after such an ECO until they are given the list of
-  spares in use. Even that trial changed the slice's Liberty, by at most 0.013 ps, so a
+  spares in use. Even the first trial changed the slice's Liberty, by at most 0.013 ps, so a
   changed slice comes with new timing views as well as its GDS, netlist and SPEF.
 - The SDCs' port budgets count from a register chosen in one session with SS, TT and FF loaded, where
   the timer's TT and FF clock arrivals are a few ps off those of a session with that corner alone
-  (runs/release.rst). On release 1.1's layout, each corner timed alone, the chosen registers were
-  at most 0.98 ps off the mean at both levels. This build was not measured again.
+  (runs/release.rst). On release 1.2's layout, each corner timed alone, the chosen registers are
+  at most 2.13 ps off the mean (the slice's clk in the functional mode, where no register does
+  better) and 0.23 ps at the top; release 1.1's were at most 0.98 ps off.
 - The top's ECO round leaves pin swaps, buffer removal and gate cloning out of its setup repair,
   which stopped on an error of the incremental global route with them (runs/fifth_pass.rst).
 - In flat timing the worst setup slack is +23.7 ps at SS, from the ``up_wr_ready`` input to the

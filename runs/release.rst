@@ -3,6 +3,56 @@ Releases
 
 Each release is named by its commit. Git tags do not travel with the branch, so none is relied on.
 
+Corner order on release 1.2's layout
+------------------------------------
+
+``scripts/corner_order_probe.sh`` ran again, unchanged, on runs slice-route-14 and top-route-9, the
+development build of release 1.2 (whose routed DEFs the release build of release 1.2 reproduced), at
+both levels and in both modes (``PROBE_JOBS=3``, 7 minutes in all). The committed hand-off SDC's
+reference register of each clock, each corner timed alone, against the best register on the same
+arrivals:
+
+============ ===== ========================================== ======================= ================
+level        clock hand-off SDC's register                    offset SS / TT / FF     best register's
+                                                              (ps), worst             worst (ps)
+============ ===== ========================================== ======================= ================
+slice, func  clk   ``u_line_buffer.g_header[6].stored[5]``    -2.11 / +0.54 / +2.13   2.13 (the same)
+slice, shift clk   ``u_tracker.stale[75]``                    -1.38 / +0.31 / +1.29   1.38
+top, func    clk   ``u_bcast_out.south_data[251]``            +0.23 / -0.10 / -0.09   0.21
+top, func    pclk  ``u_apb_bridge.access_write``              +0.01 / -0.04 / -0.07   0.05
+top, shift   clk   ``u_cpl_out.fifo_tag[26]``                 -0.07 / +0.16 / +0.14   0.12
+top, shift   pclk  ``u_apb_bridge.access_write``              +0.01 / -0.04 / -0.07   0.05
+============ ===== ========================================== ======================= ================
+
+The slice's registers now spread further between corners than in release 1.1: no register lies
+within 2.1 ps of the mean at all three corners in the functional mode, and the committed one is the
+best on the one-corner arrivals. Choosing it in a session with three corners loaded therefore costs
+nothing against the best choice; the 2.13 ps is the slice's own spread across corners, at most 0.5%
+of the 400 ps downstream budget. The hand-off SDCs stay as they are.
+
+The worst slacks of the same sessions:
+
+=============================== ====================== ======================
+session (corners in order)      slice func (ps)        top func (ps)
+=============================== ====================== ======================
+SS alone: setup at SS           +17.96                 +22.15
+FF, TT, SS: setup at SS         -24.82                 -1.79
+TT, SS, FF: setup at SS         +4.46                  +13.01
+FF alone: hold at FF            +5.27                  +8.02
+SS, FF (the flow's): hold at FF +6.16                  +6.29
+SS, TT, FF: hold at FF          +6.16                  +6.29
+=============================== ====================== ======================
+
+One-corner sessions give sign-off's figures at both levels. At the top the flow's pair of corners
+again reads FF hold 1.7 ps worse than sign-off, a pessimistic view. At the slice it now reads it
+0.89 ps better (+6.16 against +5.27 ps): the flow's hold repair worked on a slightly optimistic view
+in this build. Sign-off, which times one corner at a time, passes the slice's worst hold at +5.27 ps,
+on the scan hop from ``u_dn_write.dn_wr_data[504]`` to ``u_line_buffer.g_header[32].stored[37]``,
+and flat timing reads +5.3 ps at FF. The slice's
+mean clock arrival at FF is 6.6 ps earlier with SS loaded first (178.14 against 171.51 ps). In the
+shift mode the top reads +8.12 ps alone and +6.89 ps after SS and TT, and the slice +5.36 ps alone
+and +6.70 ps after SS.
+
 Release 1.1
 -----------
 

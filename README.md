@@ -179,8 +179,12 @@ Open in release 1.2's development build:
   (release 1.1: +8.0 ps); both pass.
 - The timer leaves the gated registers untimed in shift mode, so the flow's own shift sessions do not
   see them; sign-off times them (runs/shift_clock_sense.rst).
-- The corner-order probe was not run on this build. The repeat check of the hand-off views
-  (`scripts/handoff_repeat.sh`) was: all 42 comparisons equal (runs/spare_cells.rst).
+- The corner-order probe ran on this build (runs/release.rst, corner order on release 1.2's layout):
+  the hand-off SDCs' reference registers are at most 2.13 ps off the mean, each corner timed alone
+  (the slice's clk in func, where no register does better), and the flow's pair of corners reads the
+  slice's FF hold 0.89 ps better than sign-off (+6.16 against +5.27 ps), an optimistic view where
+  release 1.1's was pessimistic; sign-off passes it. The repeat check of the hand-off views
+  (`scripts/handoff_repeat.sh`) gave all 42 comparisons equal (runs/spare_cells.rst).
 
 Open in release 1.1:
 - The saving rests on the SRAM views, which charge 1.345 pJ on every clock edge: a memory whose own
