@@ -91,15 +91,15 @@ Measured slack
 From the flat runs (``make flat-timing``: both levels' final netlists, each slice copy with its own
 extracted wires, functional mode) of release 1.0's layout (top-route-7 on slice-route-11), of
 release 1.1's (top-route-8 on slice-route-13, the build that ``runs/release.rst`` records for release
-1.1, whose ``6_final.def`` sums it gives), and of release 1.2's development build (top-route-9 on
-slice-route-14, with the spare cells). Setup is at the slow corner and hold at the fast corner, and
+1.1, whose ``6_final.def`` sums it gives), and of release 1.2's (top-route-9 on slice-route-14, with
+the spare cells, which the release build of release 1.2 reproduced; its port slacks are the same
+file byte for byte). Setup is at the slow corner and hold at the fast corner, and
 each figure is the worst over all eight slices of the ports in the group
 (build/timing/flat/port_slack.txt), in ps.
 
 =========================== ================ ================ ================ ===========================
-ports                       release 1.0      release 1.1      release 1.2,     worst place in release 1.2
-                            setup / hold     setup / hold     development      (setup; hold)
-                                                              build
+ports                       release 1.0      release 1.1      release 1.2      worst place in release 1.2
+                            setup / hold     setup / hold     setup / hold     (setup; hold)
 =========================== ================ ================ ================ ===========================
 broadcast into a slice      365.5 / 16.8     388.2 / 29.9     342.4 / 22.3     slice 6; slice 0
 broadcast out of a slice    223.4 / 57.7     361.1 / 70.2     332.7 / 70.8     slice 1; slice 4
@@ -175,5 +175,5 @@ In release 1.0 the thinnest were the lanes out of slice 4 into the window (20.5 
 the budget gives 800 ps outside the slice, and the dn links' hold (3.3 ps), where the top's edge
 buffers and the slice's hold repair share the 20 ps that the budget allows before the edge. In
 release 1.1 the thinnest are the dn links' setup (49.6 ps, slice 3) and the lanes out of slice 4
-(53.6 ps of setup), and in release 1.2's development build the same two, at 34.5 ps (slice 3) and
+(53.6 ps of setup), and in release 1.2 the same two, at 34.5 ps (slice 3) and
 50.7 ps.

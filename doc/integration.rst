@@ -9,10 +9,9 @@ the top's own logic and window memory fill a 40 um strip at the west end, and th
 in two rows of four.
 
 Every view below is written by ``make handoff`` into ``build/handoff/``, from runs slice-route-14
-and top-route-9, the development build of release 1.2 (commit 3ddc96e), which carries the spare
-cells. Both runs end in SIGNOFF PASS, and the open limitations are listed at the end. Release 1.1
-(commit 0967272, runs slice-route-13 and top-route-8) is the current release until release 1.2 has
-run from a clean checkout. The
+and top-route-9 of release 1.2 (commit bcd231d), which carries the spare cells. The release build
+from a clean checkout reproduced both runs and their text views, and ends in SIGNOFF PASS at both
+levels with ``--release`` (runs/release.rst); the open limitations are listed at the end. The
 interface specification gives the behaviour at the pins, and this document gives what placing and
 connecting the block needs.
 
@@ -337,9 +336,9 @@ Open limitations
 
 These are the open items of the README, for runs slice-route-14 and top-route-9.
 
-- Release 1.2 has not yet run from a clean checkout, so release 1.1 (commit 0967272) stays the
-  current release. Release 1.2 keeps release 1.1's outline, pins, function and targets, and adds the
-  spare cells, the mended rail vias and the slice's clock leaves.
+- Release 1.2 keeps release 1.1's outline, pins, function and targets, and adds the spare cells,
+  the mended rail vias and the slice's clock leaves. Its slice and top views replace release 1.1's
+  (commit 0967272) one for one; the LEF abstracts keep every pin and the outline.
 - The power saving of release 1.1 rests on the SRAM views, which charge 1.345 pJ on every clock edge;
   a memory whose own power follows its enable shows less of it, and a workload with more line-buffer
   accesses opens the SRAM clock gates more often (runs/power.rst).

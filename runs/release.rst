@@ -3,8 +3,145 @@ Releases
 
 Each release is named by its commit. Git tags do not travel with the branch, so none is relied on.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit bcd231d. It adds groups of spare cells to both levels, a metal-only ECO stage
+proved on a trial change, follow-pin rails that reach the straps every 5.31 um beside the macros, and
+slice clock leaves cut where they cross an SRAM, at the same targets, outline, pins and function as
+release 1.1 (runs/spare_cells.rst, runs/eco_trial.rst). Its build files are those of commit 3ddc96e,
+the development build of runs slice-route-14 and top-route-9; the commits between change only
+records and documents. From a fresh clone of commit bcd231d with an empty build folder, ``make
+signoff`` ran once, in one go, and then ``signoff run --release`` ran on both levels against that
+build. Nothing was built or edited between the steps.
+
+``make signoff`` in one go
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``time make signoff`` on this machine (15 cores, 47 GB, 8 threads for each flow stage), started at
+14:41:01 UTC on 2026-12-25. Beside it ran a build of release 1.1's commit at ``nice 10`` from 14:41
+to 16:52 (below), the second spare-cell trial and its sign-off runs from 14:43 to 16:00
+(runs/eco_trial.rst), the corner-order probe from 16:55 to 17:00 (below), and the slice's release run
+from 17:25. The times of the parts come from the stage logs' change times:
+
+=============================== ==============================================================
+part                            time
+=============================== ==============================================================
+slice, synthesis to routing     43.9 min (global routing 10.7 min, detailed routing 21.6 min)
+slice ECO, two rounds, GDS,     36.6 min
+views
+top, synthesis to routing       42.4 min (placement 6.4 min, detailed routing 19.2 min)
+top ECO, two rounds, GDS        24.7 min
+hand-off views                  4.7 min
+``signoff run``, slice          11.7 min (``-j 8``)
+``signoff run``, top            46.9 min (``-j 8``)
+own checks                      17.9 min
+whole run                       228.9 min, exit status 0
+=============================== ==============================================================
+
+The run took 30 minutes longer than release 1.1's, most of it in the slice's routing and ECO rounds,
+which shared the cores with the build of release 1.1 and the trial. Verdicts, as
+``scripts/signoff.sh`` printed them:
+
+.. code-block:: text
+
+   PASS  signoff_mce_slice
+   PASS  signoff_mce_top
+   PASS  floorplan-check-slice
+   PASS  floorplan-check-top
+   PASS  slice-utilization
+   PASS  slvt-share
+   PASS  flat-timing
+   PASS  clock-skew
+   PASS  scan-shift
+   PASS  gate-latency
+   PASS  rail-vias
+   PASS  spare-check
+   0 failed
+
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS mce_top: 31 passed; not applicable: lock, frozen, antenna
+
+``lock`` is not applicable because the clone stands alone, as in the earlier releases. Both levels'
+goals passed, the power goals among them, and so did ``record``, which compares the figures with
+runs/signoff.csv.
+
+The build reproduced the development build: the slice's routed ``6_final.def`` has the MD5 sum
+5208ec808f4d5a3d8e4840199f4252c0 and the top's 38ad785b5db1fcc564845283de4f0c58, the sums of
+slice-route-14 and top-route-9, and the twelve text views that ``make handoff`` wrote equal the
+committed copies under handoff/ (``cmp`` on each file, and sign-off's ``rebuilt`` at both levels).
+Every figure in both sign-off reports equals the development build's, all but the RTL simulation's
+run time.
+
+=============================== ========================================================
+figure                          this run
+=============================== ========================================================
+power                           slice 39.56 mW, block 336.13 mW
+slice setup / hold              +18.0 ps at SS / +5.3 ps at FF
+top setup / hold                +22.1 ps at SS / +8.0 ps at FF
+flat func                       setup +23.7 ps at SS, hold +5.3 ps at FF
+flat shift                      setup +327.7 ps at SS, hold +8.0 ps at FF
+clock insertion / skew          559.8 / 65.7 ps at SS, 460.3 / 64.7 ps at TT, 409.6 / 65.0 ps
+                                at FF, over 69,758 sinks
+static drop, VDD / VSS          slice 0.39% / 0.53%, top 1.42% / 1.65%
+clock pin slew at TT            slice 36.8 ps, top 33.1 ps
+slice utilization               59.9% of the 15,899 um2 core
+SLVT share                      slice 10.7%, top's own logic 8.3%, whole 10.4%
+scan                            19 chains, all 69,799 scan flops, shift passes
+write / completion latency      10 / 7 cycles on the final netlists; 32 GB/s
+rail vias                       longest stretch 5.31 um at both levels (bound 10.8 um)
+spare groups                    slice 27 (486 cells), top 116 (1,803 cells); farthest row
+                                point 24.52 um (slice), 23.60 um (top)
+=============================== ========================================================
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/mce_slice.toml --release -j 4 --out build/signoff/mce_slice.release`` started
+at 17:25, once the slice's sign-off in ``make signoff`` had ended, beside the top's, and took 22.8
+minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 1360 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mce_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``signoff run signoff/mce_top.toml --release -j 8 --out build/signoff/mce_top.release`` started at
+18:12, once the top's sign-off in ``make signoff`` had ended, beside the own checks, and took 44.2
+minutes (drc 35.6 minutes of it):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 17 s
+   PASS  mutants      2 of 2 items passed, 1535 s
+   PASS  drc          3 of 3 items passed, 2136 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 510 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mce_top: 31 passed; not applicable: lock, frozen, antenna
+
+The faults check now holds nine planted faults, the rails' vias removed and a spare cell missing
+among them, and each own check failed on its fault.
+
+Both release runs printed the figures of the sign-off runs in ``make signoff``. The mutant draws
+leave the survivors of release 1.1, 3, 31 and 96 at the slice and 9 and 106 at the top
+(runs/mutants.rst); the bench is locked for this release. The slice's drc again ran on 36 of its 169
+windows and the top's on 331 of its 1,652.
+
+Release 1.1 still builds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the release run, a fresh clone of release 1.1's commit 0967272 with an empty build folder ran
+``nice -n 10 make slice-views top-eco`` (131.1 minutes, exit status 0). The routed ``6_final.def`` of
+the slice has the MD5 sum 36800f6d1162dd702bfc8bc8e37d494c and the top's
+2b2b5b6db6d11c1cb54bb685aa54e8ea, the sums recorded for release 1.1 below.
+
 Corner order on release 1.2's layout
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/corner_order_probe.sh`` ran again, unchanged, on runs slice-route-14 and top-route-9, the
 development build of release 1.2 (whose routed DEFs the release build of release 1.2 reproduced), at

@@ -8,23 +8,23 @@ order once every targeted slice has reported, and returns one completion to the 
 group are held until every earlier write to that group has retired. The engine is built in ASAP7 at
 1.0 GHz with 33 SRAMs.
 
-![Routed top: the top's own cells (orange) and window memory (brown) in the west strip, the eight slices' cells (light blue) and SRAMs (dark blue)](runs/pictures/mce_top_levels.png)
+![Routed top: the top's own cells (orange) and window memory (brown) in the west strip, the eight slices' cells (light blue) and SRAMs (dark blue), spare cells (red)](runs/pictures/mce_top_levels.png)
 
-The routed top of run top-route-8 with the slices of slice-route-13 (588 x 277 um), drawn from both
-databases (`make levels-picture`). The north row is mirrored, so the line-buffer SRAMs of both rows
+The routed top of run top-route-9 with the slices of slice-route-14 (588 x 277 um), release 1.2, drawn
+from both databases (`make levels-picture`); the spare cells are red. The north row is mirrored, so the line-buffer SRAMs of both rows
 face the centre channel, where the clock's H-tree runs. The top's own logic and the window memory fill
 the 40 um strip on the west side.
 
 ## Status
 
-Release 1.1 is the current release. Release 1.2 is built and signed off on its development build,
-runs slice-route-14 and top-route-9 (commit 3ddc96e), and waits for its release run from a clean
-checkout. It changes no function, pin or target. Both levels now carry groups of spare cells for a
-later change on metal alone (specification, Spare cells; review rows SC1 to SC8), and a scripted
-metal-only ECO stage (`make slice-eco-metal`) was proved on a trial change of that build, with
-sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and timing passing (runs/eco_trial.rst). The
-build also mends the rails beside the macros, which ran up to 140 um without a via to the straps,
-and the slice's worst clock leaf, which crossed the tag table SRAM (runs/spare_cells.rst).
+Release 1.2 (commit bcd231d) is the current release. It changes no function, pin or target of
+release 1.1. Both levels now carry groups of spare cells for a later change on metal alone
+(specification, Spare cells; review rows SC1 to SC8), and a scripted metal-only ECO stage (`make
+slice-eco-metal`) was proved on two trial changes of its build, the second with a spare clock gate
+and flops, with sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and timing passing
+(runs/eco_trial.rst). The release also mends the rails beside the macros, which ran up to 140 um
+without a via to the straps, and the slice's worst clock leaf, which crossed the tag table SRAM
+(runs/spare_cells.rst).
 
 Release 1.1 takes the block's power at the sign-off workload from 399.5 mW to 338.02 mW at the same
 targets, outline, pins, function and latencies. Its design change is a clock gate in each of the
@@ -39,25 +39,28 @@ in an order that changed from one build to the next (runs/release.rst).
 | 1.0 | dff5850 | 2026-12-24 | first release | `make signoff` in one go from a fresh clone and `signoff run --release` on both levels (runs/release.rst, release 1.0) |
 | 1.0.1 | 802dfb2 | 2026-12-24 | hand-off SDC written in a fixed order; layout and figures of 1.0 | the same on commit 802dfb2 (runs/release.rst, release 1.0.1) |
 | 1.1 | 0967272 | 2026-12-25 | SRAM clock gates, slice tree stems of at most 70 um and a 2.7 um halo, ECO second round; block 338.0 mW | the same on commit 0967272 (runs/release.rst, release 1.1) |
+| 1.2 | bcd231d | 2026-12-25 | spare cell groups at both levels, metal-only ECO stage, rails with vias every 5.31 um beside the macros, slice clock leaves cut at the SRAMs (clock pin slew 36.8 ps); block 336.1 mW | the same on commit bcd231d (runs/release.rst, release 1.2) |
 
 A release is named by its commit in this list. Git tags do not travel with the branch, so none is
 relied on.
 
-From a fresh clone of commit 0967272 with an empty build folder, `make signoff` ran in one go in
-198.7 minutes and passed: both levels to GDS with both ECO rounds, the hand-off views, `signoff run`
+From a fresh clone of commit bcd231d with an empty build folder, `make signoff` ran in one go in
+228.9 minutes and passed: both levels to GDS with both ECO rounds, the hand-off views, `signoff run`
 with SIGNOFF PASS on `mce_slice` and on `mce_top`, and every own check. `signoff run --release` then
-gave SIGNOFF PASS on both levels of that build (runs/release.rst, release 1.1). Its routed
-`6_final.def` at both levels is byte for byte that of runs slice-route-13 and top-route-8 (the
-development build at commit 78f4d00, whose build files commit 0967272 keeps), and every figure that
-it printed equals theirs, so the figures below for release 1.1 come from that release run and from
-runs slice-route-13 and top-route-8 (runs/power.rst, runs/runs.rst). Those for releases 1.0 and 1.0.1
-come from runs slice-route-11 and top-route-7 (runs/fifth_pass.rst, runs/runs.rst): release 1.0.1's
-release run reproduced them, and a new build of its commit beside the 1.1 release run gave the same
-`6_final.def` at both levels, so release 1.0.1 still builds from its commit. The earlier passes are recorded in
-runs/first_signoff.rst, runs/second_pass.rst, runs/third_pass.rst and runs/clock_closure.rst.
-The commits from 0967272 to 359401b change records, documents and the corner-order probe (a script
-that no build or check runs), so no build input and no figure of release 1.1. Later commits carry
-release 1.2's changes to the flow, and release 1.1 builds from its own commit.
+gave SIGNOFF PASS on both levels of that build (runs/release.rst, release 1.2). Its routed
+`6_final.def` at both levels is byte for byte that of runs slice-route-14 and top-route-9 (the
+development build at commit 3ddc96e, whose build files commit bcd231d keeps), its text hand-off
+views equal the committed ones, and every figure that it printed equals theirs, so the figures below
+for release 1.2 come from that release run and from runs slice-route-14 and top-route-9
+(runs/spare_cells.rst, runs/runs.rst). Those for release 1.1 come from its release run and runs
+slice-route-13 and top-route-8 (runs/power.rst); a new build of commit 0967272 beside the 1.2
+release run gave release 1.1's `6_final.def` at both levels, so release 1.1 still builds from its
+commit. Those for releases 1.0 and 1.0.1 come from runs slice-route-11 and top-route-7
+(runs/fifth_pass.rst, runs/runs.rst), and release 1.0.1 was last rebuilt beside the 1.1 release run.
+The earlier passes are recorded in runs/first_signoff.rst, runs/second_pass.rst,
+runs/third_pass.rst and runs/clock_closure.rst. The commits after bcd231d change records and
+documents and add the second spare trial's change list, configuration and scripts, which no build
+or check of the release runs, so no build input and no figure of release 1.2.
 
 RTL freeze is declared at commit 4d41a13, and coverage runs in CI from here on. A later RTL change
 needs a reason from a report, a review or a failing test, recorded in runs/. The RTL has changed once
@@ -66,12 +69,11 @@ and the scan enable that reaches it, for the reason in runs/power.rst (the SRAM 
 clock edge; the workload accesses them in 18 to 36% of cycles). The bench changed after the freeze, in commit cf25fd9, where three scoreboard faults found
 at seeds outside the twelve runs were mended (runs/bench.rst).
 
-The figures of release 1.1 come from its release run and runs slice-route-13 and top-route-8. Those
-of release 1.2 come from its development build, runs slice-route-14 and top-route-9, by `signoff
-run` on both levels and the own checks (runs/spare_cells.rst). Those of releases 1.0 and 1.0.1 are in
-runs/release.rst.
+The figures of release 1.1 come from its release run and runs slice-route-13 and top-route-8, those
+of release 1.2 from its release run and runs slice-route-14 and top-route-9. Those of releases 1.0
+and 1.0.1 are in runs/release.rst.
 
-| target | bound | release 1.1 | release 1.2, development build | run of release 1.2 |
+| target | bound | release 1.1 | release 1.2 | run of release 1.2 |
 |---|---|---|---|---|
 | spare cells | groups within 25 um of every row point (specification, Spare cells) | none | slice 27 groups, 486 cells (54 flops); top 116 groups, 1,803 cells (42 flops); die 5,691 cells; farthest row point 24.5 um (slice), 23.6 um (top) | `make spare-check` |
 | longest rail stretch without a via to the straps | two strap pitches, 10.8 um | slice 39.3 um, top 140.3 um | slice 5.31 um, top 5.31 um | `make rail-vias` |
@@ -103,17 +105,17 @@ Closed:
   at both levels), and 500 further random seeds pass on RTL. Coverage is 100% of lines and branches
   at both levels.
 - Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-14) and on `mce_top`
-  (top-route-9), the development build of release 1.2, each run with `--record`, with
-  signoff/pending empty; both levels' power goals (42.5 mW a slice, 359.5 mW the block) pass.
+  (top-route-9), release 1.2, each run with `--record` on the development build and again in the
+  release run, with signoff/pending empty; both levels' power goals (42.5 mW a slice, 359.5 mW the block) pass.
   Release 1.1 signed off on slice-route-13 and top-route-8, releases 1.0 and 1.0.1 on
   slice-route-11 and top-route-7.
-- Releases 1.0 (commit dff5850), 1.0.1 (commit 802dfb2) and 1.1 (commit 0967272): each by `make
-  signoff` in one go from a fresh clone, then `signoff run --release` with SIGNOFF PASS on both levels
-  (runs/release.rst).
+- Releases 1.0 (commit dff5850), 1.0.1 (commit 802dfb2), 1.1 (commit 0967272) and 1.2 (commit
+  bcd231d): each by `make signoff` in one go from a fresh clone, then `signoff run --release` with
+  SIGNOFF PASS on both levels (runs/release.rst).
 - Hand-off views come out the same from every build: `scripts/handoff_repeat.sh` writes the text
   views again in sessions of their own and with each corner's Liberty files in reverse order, and
-  fails on release 1.0's SDC writer (`--fault`). On the release 1.1 development build all 42
-  comparisons are equal, the slice's Liberty with reversed files among them, since the view writer
+  fails on release 1.0's SDC writer (`--fault`). On the development builds of releases 1.1 and 1.2 all
+  42 comparisons are equal, the slice's Liberty with reversed files among them, since the view writer
   now reads the kit's standard cells first (commit 69662bd); release 1.0.1's build missed on those.
 - Flat timing of the top with all eight slices passes in both modes at SS and FF; clock insertion
   and skew pass at all three corners (`make flat-timing`, `make clock-skew`).
@@ -125,8 +127,7 @@ Closed:
 - Static drop passes at both levels (slice M6 pins 0.576 um every 5.4 um, top M7 every 5.4 um).
 - Both levels routed to GDS with no router violation; LVS and DRC pass at both levels (the slice's
   GDS cells take the prefix mce_slice_, runs/gds_names.rst).
-- Power: slice 39.56 mW, top 336.13 mW with the eight slices in release 1.2's development
-  build, against 39.81 mW and 338.02 mW in release 1.1 and 47.5 mW and 399.5 mW in releases 1.0 and
+- Power: slice 39.56 mW, top 336.13 mW with the eight slices in release 1.2, against 39.81 mW and 338.02 mW in release 1.1 and 47.5 mW and 399.5 mW in releases 1.0 and
   1.0.1 (sign-off power, typical corner, workload activity), under the goals of 42.5 and 359.5 mW
   that sign-off judges.
 - Hand-off views from the final databases (`make handoff`); the text views (LEF, Liberty, SDC) are
@@ -161,9 +162,7 @@ Closed:
   OpenSTA disables the clock gate's rising arc when its test enable is held at 1. No register gets an
   inverted clock in either mode (runs/shift_clock_sense.rst).
 
-Open in release 1.2's development build:
-- Release 1.2 has not run from a clean checkout: its `make signoff` in one go and `signoff run
-  --release` on both levels are still to come, and it is not in the list of releases.
+Open in release 1.2:
 - No metal-only ECO of the top was tried; both trials are on the slice.
 - `make scan-shift` counts flops named `spare_*` apart as tied off, so after an ECO that uses a spare
   flop it reports two more flops on the chains than in the netlist (the second trial: 7,865 and
@@ -293,9 +292,9 @@ Other targets:
 | `make pictures`, `make pictures-routed` | layout pictures of the placed and the routed levels |
 | `make -f tb/tb.mk bench`, `make model` | the twelve bench runs locally, and the protocol models |
 
-`make signoff` ran in one go from an empty build folder on commit 0967272 (release 1.1) in 198.7
-minutes on this machine (15 cores, 8 threads a flow stage, with other runs beside it), most of it in
-detailed routing, the two ECO rounds of each level and the top's sign-off run; `signoff run
---release` took 22.0 minutes on the slice and 45.9 minutes on the top (runs/release.rst, release
-1.1). The repeat check of the hand-off views (`scripts/handoff_repeat.sh`, about 22 minutes) runs
-outside `make signoff`.
+`make signoff` ran in one go from an empty build folder on commit bcd231d (release 1.2) in 228.9
+minutes on this machine (15 cores, 8 threads a flow stage, with a build of release 1.1 and other runs
+beside it; release 1.1's took 198.7), most of it in detailed routing, the two ECO rounds of each
+level and the top's sign-off run; `signoff run --release` took 22.8 minutes on the slice and 44.2
+minutes on the top (runs/release.rst, release 1.2). The repeat check of the hand-off views
+(`scripts/handoff_repeat.sh`, about 22 minutes) runs outside `make signoff`.
