@@ -211,7 +211,6 @@ module mce_apb_bridge (
       armed <= 1'b0;
       access_live <= 1'b0;
       ack <= 1'b0;
-      read_data <= '0;
     end else begin
       if (!request_sync)
         armed <= 1'b1;
@@ -223,11 +222,16 @@ module mce_apb_bridge (
         ack <= 1'b1;
       else if (!request_sync)
         ack <= 1'b0;
-      if (top_access && !access_write)
-        read_data <= top_read_data;
-      else if (slice_reading && slice_return[CFG_RD_W-1])
-        read_data <= slice_return[31:0];
     end
+  end
+
+  // The read data has no reset. An acknowledge already on its way to the pclk half when rst_n
+  // falls still ends the access normally, and it must return the data that was read.
+  always_ff @(posedge clk) begin
+    if (top_access && !access_write)
+      read_data <= top_read_data;
+    else if (slice_reading && slice_return[CFG_RD_W-1])
+      read_data <= slice_return[31:0];
   end
 
   // slice configuration slot

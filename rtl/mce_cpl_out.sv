@@ -29,7 +29,6 @@ module mce_cpl_out import mce_pkg::*; (
   localparam int DEPTH = 4;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int FILL_W = $clog2(DEPTH + 1);
-  localparam int CREDIT_W = 8;
 
   logic [DEPTH-1:0][HDR_TAG_W-1:0] fifo_tag;
   logic [DEPTH-1:0][1:0] fifo_cause;
@@ -37,13 +36,13 @@ module mce_cpl_out import mce_pkg::*; (
   logic [PTR_W-1:0] wr_ptr;
   logic [PTR_W-1:0] rd_ptr;
   logic [FILL_W-1:0] count;
-  logic [CREDIT_W-1:0] credits;
+  logic [SEND_CREDIT_W-1:0] credits;
   logic [SEQ_W-1:0] seq;
   logic filled;
   logic can_send;
   logic send;
-  logic [CREDIT_W-1:0] credits_more;
-  logic [CREDIT_W-1:0] credits_less;
+  logic [SEND_CREDIT_W-1:0] credits_more;
+  logic [SEND_CREDIT_W-1:0] credits_less;
   logic skip;
   logic pop;
   logic [1:0] cause;
@@ -98,7 +97,7 @@ module mce_cpl_out import mce_pkg::*; (
       up_cpl_valid <= send;
       if (!up_cpl_rx_ready) begin
         credits <= '0;
-      end else if (up_cpl_credit && !can_send) begin
+      end else if (up_cpl_credit && !can_send && credits != '1) begin
         credits <= credits_more;
       end else if (!up_cpl_credit && can_send) begin
         credits <= credits_less;

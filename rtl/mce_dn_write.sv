@@ -38,9 +38,7 @@ module mce_dn_write
   input  logic dn_wr_rx_ready
 );
 
-  localparam int CREDIT_W = 8;
-
-  logic [CREDIT_W-1:0] credits;
+  logic [SEND_CREDIT_W-1:0] credits;
   logic issued_rx_ready;
   logic send;
   logic out_clk;
@@ -50,13 +48,14 @@ module mce_dn_write
   // issue decision
   assign issue = lines_waiting && !slot_write && !consumed_last && !drop && (credits != '0) && tag_available;
 
-  // Credits are counted only while the receiver is ready. The counter holds up to 255, so a
-  // target must not grant more than that.
+  // credits, counted only while the receiver is ready
   always_ff @(posedge clk) begin
     if (!rst_n || !dn_wr_rx_ready) begin
       credits <= '0;
-    end else begin
-      credits <= credits + CREDIT_W'(dn_wr_credit) - CREDIT_W'(issue);
+    end else if (dn_wr_credit && !issue && credits != '1) begin
+      credits <= credits + 1'b1;
+    end else if (!dn_wr_credit && issue) begin
+      credits <= credits - 1'b1;
     end
   end
 

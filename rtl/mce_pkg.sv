@@ -18,6 +18,10 @@ package mce_pkg;
   localparam int UP_RD_DEPTH = 8;
   localparam int DN_CPL_DEPTH = 4;
 
+  // Credit count of each engine sender. It stops at its largest value, so a partner deeper than
+  // that keeps its link running on that many credits.
+  localparam int SEND_CREDIT_W = 10;
+
   // link widths
   localparam int DATA_W = 512;
   localparam int UP_HDR_W = 96;

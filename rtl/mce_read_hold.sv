@@ -32,7 +32,6 @@ module mce_read_hold import mce_pkg::*; (
   localparam int DEPTH = UP_RD_DEPTH;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int FILL_W = $clog2(DEPTH + 1);
-  localparam int CREDIT_W = 8;
   localparam int ADDR_MSB = HDR_ADDR_LSB + HDR_ADDR_W - 1;
   localparam int KEEP_LSB = HDR_ADDR_LSB + GROUP_LSB;
   localparam int KEEP_W = ADDR_MSB - KEEP_LSB + 1;
@@ -71,7 +70,7 @@ module mce_read_hold import mce_pkg::*; (
   logic [DEPTH-1:0][SEQ_W-1:0] slot_seq;
 
   // sender
-  logic [CREDIT_W-1:0] credits;
+  logic [SEND_CREDIT_W-1:0] credits;
   logic can_send;
   logic send;
   logic out_clk;
@@ -219,7 +218,7 @@ module mce_read_hold import mce_pkg::*; (
       if (!up_rdo_rx_ready) begin
         credits <= '0;
       end else begin
-        if (up_rdo_credit && !can_send) begin
+        if (up_rdo_credit && !can_send && credits != '1) begin
           credits <= credits + 1'b1;
         end else if (!up_rdo_credit && can_send) begin
           credits <= credits - 1'b1;

@@ -95,9 +95,11 @@ module mce_station
   assign slot_cfg_write = mine && (bc_out_kind == SLOT_CFG_WRITE);
   assign slot_cfg_read = mine && (bc_out_kind == SLOT_CFG_READ);
 
-  // return lanes shift up by one, own report on lane 0
+  // Return lanes shift up by one, own report on lane 0. They are cleared from the incoming reset
+  // as well, a cycle before the slice enters reset, so that a report or line credit of the slice's
+  // last cycle before its reset always meets a station in reset, even with a two-cycle reset.
   always_ff @(posedge clk) begin
-    if (!bc_out_rst_n) begin
+    if (!rst_n || !bc_out_rst_n) begin
       rt_out_lanes <= '0;
       rt_out_cfg <= '0;
     end else begin
