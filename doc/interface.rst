@@ -24,6 +24,8 @@ target tags       256     per slice, 8 bits
 ``up_wr_`` depth  4       input queue, credits granted to the host
 ``up_rd_`` depth  8       read queue, credits granted to the host
 ``dn_cpl_`` depth 4       per slice, credits granted to the target
+partner depth     1023    largest receiver depth whose credits an engine
+                          sender uses, a deeper receiver's link runs on 1023
 ================= ======= ==================================================
 
 Credit links
@@ -69,7 +71,8 @@ When the host alone is reset and ``up_wr_ready`` falls, the writes still in the 
 discarded. Each keeps its place in the window and retires in order without a completion, and later
 reads to its group still wait for it. Writes that had already left the queue complete once the host
 grants completion credits again, so a host must not reuse their host tags until those completions
-have arrived.
+have arrived. A read sent before the host's reset can still leave on ``up_rdo_`` in the cycle after
+``up_rd_ready`` falls, and none later.
 
 Top ports
 ---------
@@ -166,7 +169,8 @@ port                      dir   width  meaning
 
 The slice's ``rst_n`` passes through the slice's station register like the broadcast, and leaves on
 ``bc_out_rst_n``. Everything in the slice is reset by the registered copy, one cycle after its
-``rst_n`` pin.
+``rst_n`` pin. The return lanes (``rt_out_lanes`` and ``rt_out_cfg``) are cleared from the pin as
+well, so they are zero from the cycle after the pin falls.
 
 Host formats
 ------------
@@ -261,14 +265,18 @@ the write, if it is still the oldest unreported write, is reported with error:
   ``LATE``. A stale tag never delays the issue or the report of later writes.
 
 Reports leave in write order, one per cycle at most. A slice reports a write when the target has
-completed it, or when it times out, whichever is first.
+completed it, or when it times out. The timeout is checked only while the write is the oldest
+unreported one, and a write that the target has completed by then is reported with the target's
+status.
 
 A completion whose tag is neither outstanding nor stale is dropped and counted in ``LATE`` as well.
 
 Target reset. When ``dn_cpl_ready`` falls, the slice takes every issued, unreported write as failed:
 each is reported with error in its turn, and its tag returns to the free list when it is reported.
 Every stale tag returns to the free list at once. Lines not yet issued wait for new write credits or
-for their timeout.
+for their timeout. A write valid on ``dn_wr_`` up to and including the first cycle in which
+``dn_cpl_ready`` is low counts as issued before the fall. A completion valid on ``dn_cpl_`` in the last
+cycle before ``dn_cpl_ready`` falls is discarded and counted nowhere.
 
 Rules for a target
 ------------------
@@ -281,7 +289,7 @@ A target on a ``dn`` link must obey the credit link rules and these:
    after ``dn_wr_ready`` rises comes no earlier than the cycle in which the completion of the last
    earlier write is valid on ``dn_cpl_``.
 3. When it is reset itself, it drives ``dn_cpl_ready`` low for at least one cycle and never sends a
-   completion for a write received before its reset.
+   completion for a write received before its reset or in its first cycle.
 
 Rule 2 keeps a completion of a write from before a slice reset from matching a new write that reuses
 its tag. Rule 3 keeps one from a write that the slice has already taken as failed.
@@ -290,8 +298,8 @@ Registers
 ---------
 
 APB addresses are byte addresses of 32-bit registers. The top's registers are at ``0x0000`` to
-``0x0FFF``, and slice ``S``'s at ``0x1000 + 0x200*S``. An access to any other address, or a write to a
-read-only register, ends with ``pslverr`` and changes nothing. Reserved bits read 0.
+``0x0FFF``, and slice ``S``'s at ``0x1000 + 0x200*S``. An access to any other address, or with ``apb_paddr`` bits 1:0 not
+zero, or a write to a read-only register, ends with ``pslverr`` and changes nothing. Reserved bits read 0.
 
 Top registers:
 
@@ -302,10 +310,11 @@ address      name             access reset        content
 0x004        ``PARAM``        RO     0x00000080   bits 9:0 ``WINDOW``
 0x008        ``WIN_BASE``     RW     0            bits 20:0, byte address bits 51:31 of the window
 0x00C        ``STATUS``       RO     0            bits 9:0 window entries in use
-0x010        ``ERR_EMPTY``    RW     0            writes inside the window with an empty mask, a write
-                                                   clears it
+0x010        ``ERR_EMPTY``    RW     0            writes inside the window with an empty mask,
+                                                   counted when the write is decoded, a write clears it
 0x014        ``ERR_OUTSIDE``  RW     0            writes outside the window, whatever their group's
-                                                   mask, a write clears it
+                                                   mask, counted when the write is decoded, a write
+                                                   clears it
 0x018        ``ERR_POISON``   RW     0            poisoned completions, a write clears it
 0x01C        ``ERR_LAST``     RO     0            bits 15:0 host tag and bits 17:16 cause of the last poisoned completion
 0x080 + 4g   ``GROUP_MASK``   RW     0            bits 7:0 target mask of group ``g``
@@ -318,24 +327,28 @@ offset       name             access reset        content
 ============ ================ ====== ============ ================================================
 0x000 + 8g   ``BASE_LO``      RW     none         bits 31:0 of group ``g``'s base line address
 0x004 + 8g   ``BASE_HI``      RW     none         bits 13:0, base line address bits 45:32
-0x100        ``TIMEOUT``      RW     1024         bits 14:0, cycles, 0 is taken as 1
+0x100        ``TIMEOUT``      RW     1024         bits 14:0, cycles, 0 is taken as 1 and reads back as 0
 0x104        ``ERR_TIMEOUT``  RW     0            writes reported as timed out, a write clears it
-0x108        ``ERR_TARGET``   RW     0            completions with error status, a write clears it
+0x108        ``ERR_TARGET``   RW     0            completions with error status that complete an
+                                                   outstanding write, a write clears it
 0x10C        ``LATE``         RW     0            completions dropped as late or unknown, a write clears it
-0x110        ``STATUS``       RO     0            bits 6:0 lines buffered, bits 16:8 free tags
+0x110        ``STATUS``       RO     0x00010000   bits 6:0 lines buffered, bits 16:8 free tags
 ============ ================ ====== ============ ================================================
 
 Counters are 16 bits and stop at 0xFFFF. The base table is an SRAM and is not reset. A write to
 ``BASE_HI`` only loads a holding register in the slice. A write to ``BASE_LO`` writes the holding
-register and the new low half into the table together, so software writes ``BASE_HI`` first. A read
+register and the new low half into the table together, so software writes ``BASE_HI`` first.
+``rst_n`` clears the holding register. A read
 of either returns the table's half.
 
 APB timing
 ----------
 
 The bridge adds no wait state of its own in ``pclk``, but every access crosses into ``clk`` and back.
-An access to a top register ends within 6 ``pclk`` cycles of its access phase, and one to a slice
-register within 8, under any traffic and with any slice stalled, because configuration slots never wait
+An access to a top register ends within 6 ``pclk`` cycles, and one to a slice register within 8,
+counted from the first cycle of the access phase (``apb_psel`` and ``apb_penable`` high), which is
+cycle 1, to the cycle in which ``apb_pready`` is high. The bounds hold under any traffic and with any
+slice stalled, because configuration slots never wait
 for line credit or for host writes. APB accesses are not ordered against host writes or reads: a
 change of ``GROUP_MASK``, ``WIN_BASE`` or a base applies to writes decoded (top) or buffered (slice)
 after it takes effect there, and the boundary is free.
@@ -356,7 +369,10 @@ reset                     effect
                           apart along each row. Writes, reads and completions in flight are lost,
                           and every link's ``ready`` and ``rx_ready`` fall. The base tables keep
                           their contents. An APB access while the ``clk`` side is in reset ends at
-                          once with ``pslverr`` and has no effect.
+                          once with ``pslverr`` and has no effect. An access
+                          under way when ``rst_n`` falls ends with ``pslverr``,
+                          or normally if the ``clk`` side performed it before
+                          its reset, and a read then returns the value read.
 ``presetn`` alone         Only the APB bridge is reset. Configuration and traffic are untouched. An
                           access during the reset is ignored, and ``apb_pready`` stays low.
 ``rst_n`` on a slice      The same as ``rst_n`` for that slice alone. It is driven only by the top,
@@ -366,10 +382,12 @@ reset                     effect
 In mode ``shift`` (``test_mode`` high) every synchronizer passes its reset pin straight through, so
 the scan chains control reset.
 
-An APB access in the first ``pclk`` cycle after ``presetn`` rises is performed normally. An access in
-the first ``pclk`` cycle after ``rst_n`` rises ends with ``pslverr``, because the ``clk`` side is still
-in reset as the ``pclk`` side sees it. The first access five ``pclk`` cycles or more after ``rst_n``
-rises is performed normally. On the data links, the first transfer after a reset is the first one
+An access that starts while the bridge is still in reset, up to four ``pclk`` cycles after
+``presetn`` rises, waits for the bridge. It is then handled and timed as an access whose setup phase
+is the bridge's first cycle out of reset, so it ends with ``pslverr`` only if the ``clk`` side is still
+in reset as the ``pclk`` side sees it. An access in the first ``pclk`` cycle after ``rst_n`` rises
+ends with ``pslverr``, because the ``clk`` side is still in reset as the ``pclk`` side sees it. The
+first access five ``pclk`` cycles or more after ``rst_n`` rises is performed normally. On the data links, the first transfer after a reset is the first one
 that a credit allows, and it is handled normally.
 
 Requests that meet

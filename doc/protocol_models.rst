@@ -186,9 +186,10 @@ held reads).
 2. A sender drops every credit that arrives in a cycle in which its own ``ready`` is low, since
    the receiver forgets that credit in the same cycle. The engine's senders raise ``ready`` one
    cycle after their reset ends and meet this only because every engine reset lasts at least two
-   cycles, which the reset synchronizer ensures. The same two cycles make every report and line
-   credit on the return lanes meet the reset in some station. The message model's single-step
-   credits and engine reset rest on both.
+   cycles, which the reset synchronizer ensures. Every report and line credit on the return lanes
+   meets the reset in some station, because each station clears its lanes from its incoming reset,
+   a cycle before its own slice enters reset. The message model's single-step credits and engine
+   reset rest on both.
 3. A group row is cleared, and a held read released, when the completion of the row's write is
    valid on ``up_cpl_``, not when the write leaves the window. A lookup in that cycle counts the
    write as done, and a new write to the group in that cycle keeps the row set with its own number.
@@ -196,8 +197,9 @@ held reads).
    take window entries and retire in order without a completion, and a read waits for them until
    they retire. Writes that had left the queue complete after the host's reset, so the host
    receives completions of writes from before it.
-5. A completion sent before a target's reset is taken before the slice sees ``dn_cpl_ready`` fall,
-   and ``dn_cpl_ready`` stays low until the slice has seen it.
+5. A completion valid on ``dn_cpl_`` two or more cycles before ``dn_cpl_ready`` falls is taken
+   before the slice sees the fall. One valid in the last cycle before the fall is discarded and
+   counted nowhere. ``dn_cpl_ready`` stays low until the slice has seen it.
 6. A target that is reset never completes a write it received before, so stale tags are freed
    when the slice sees the reset.
 

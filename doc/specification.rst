@@ -169,7 +169,11 @@ slice's line buffer. A write is broadcast only when each targeted slice's counte
 the broadcast takes one credit from each. A slice returns a credit on its return lane when a line
 leaves its buffer, either issued or dropped on a timeout. The preset is safe because a slice's reset
 runs ahead of the broadcast through the same stations, so no write slot can reach a slice that is
-still in reset, and a slice leaves reset with an empty buffer.
+still in reset, and a slice leaves reset with an empty buffer. In the other direction, each station
+clears its return lanes from its incoming reset, a cycle before its own slice enters reset. A credit
+or report that a slice sends in its last cycles before its reset therefore meets a station in reset
+on its way west, and never reaches the top after the preset. This holds for the shortest engine
+reset, two cycles, which a pulse on ``rst_n`` that holds no rising ``clk`` edge gives.
 
 A slice without line credit holds up later writes in order, including writes to other slices.
 Configuration slots and completions go on. A dead target does not hold the engine for ever, because
@@ -772,10 +776,10 @@ APB access time
 A slice register read spends about 16 ``clk`` cycles on the ``clk`` side: 3 to synchronize the request,
 1 to wait for a configuration slot, 1 to decode, 1 for the broadcast register, 4 stations, 1 to read the
 register or the base table, 4 configuration read stages back (the addressed slice's and three more) and
-1 to return the toggle. With a worst-case phase in both synchronizers, the access ends in the fifth or
-sixth ``pclk`` cycle after its access phase, against the bound of 8 in the interface specification,
-section APB timing. A top register takes about 5 ``clk`` cycles and ends in the fourth or fifth, against
-6.
+1 to return the toggle. Counted as in the interface specification, section APB timing, with the
+first cycle of the access phase as cycle 1, the access ends in the fourth to sixth ``pclk`` cycle,
+against the bound of 8. A top register takes about 5 ``clk`` cycles and ends in the fourth or fifth,
+against 6.
 
 Decisions
 ---------

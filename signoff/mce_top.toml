@@ -189,7 +189,7 @@ reason = "the pclk half holds the access fields from the request toggle until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.read_data"]
-reason = "the clk half holds the read data until the next request, and the pclk half takes it only after the synchronized acknowledge toggle changes"
+reason = "the clk half writes the read data only as a read ends, in the cycle in which it raises that access's acknowledge (a slice read cut off by presetn ends with no access waiting), and no reset clears it; the pclk half takes it only after the synchronized acknowledge changes"
 
 [[crossing]]
 scheme = "static"

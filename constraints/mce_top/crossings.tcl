@@ -9,8 +9,9 @@ set pclk_fields [get_cells -hierarchical {*apb_bridge?request$* *apb_bridge?acce
 set_max_delay 1000 -ignore_clock_latency -from $pclk_fields -to [get_clocks clk]
 set_false_path -hold -from $pclk_fields -to [get_clocks clk]
 
-# The clk half returns the acknowledge toggle and holds the read data until the
-# next request, so the same bound applies in the other direction.
+# The clk half loads the read data only as it raises the acknowledge, and no
+# reset clears it, so the data holds until the next request is acknowledged.
+# The same bound applies in this direction.
 set clk_fields [get_cells -hierarchical {*apb_bridge?ack$* *apb_bridge?read_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $clk_fields -to [get_clocks pclk]
 set_false_path -hold -from $clk_fields -to [get_clocks pclk]
