@@ -80,7 +80,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=credit_depth",
+      "+test=apb_reset_read",
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },
