@@ -146,8 +146,9 @@ reset        domains     effect
 The two resets may be applied in any order. After ``rst_n`` rises, an APB access ends with
 ``pslverr`` until the ``clk`` side is out of reset, and the first access five ``pclk`` cycles or more
 after the release is performed normally. The data links come up by themselves, because each receiver
-grants credits only once both sides show ``ready`` and ``rx_ready``. Software writes ``WIN_BASE``,
-the group masks and the slice bases before it sends writes to the window.
+grants credits only once both sides show ``ready`` and ``rx_ready``. A partner's receiver may have
+any depth, and the engine uses up to 1023 of its credits (interface specification, Sizes). Software
+writes ``WIN_BASE``, the group masks and the slice bases before it sends writes to the window.
 
 Scan
 ----

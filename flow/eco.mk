@@ -35,6 +35,9 @@ slice-eco: slice-final
 # stamp, since a rerun of top-final with unchanged inputs keeps its own.
 # The second round, as the slice's, sizes drivers on extracted wires; the top has
 # no clock leaves of the slice's kind, so no register moves.
+# Setup repair at the top sizes cells and swaps their threshold only. Rebuffering
+# stopped the round with RSZ-0074: it builds a net's buffer tree from the
+# incremental global route, which reached one of the five pins of a routed net.
 TOP_ECO_INPUTS = $(TOP_WORK)/final.stamp flow/common/eco.tcl flow/common/connect_supplies.tcl
 
 .PHONY: top-eco
@@ -47,7 +50,7 @@ top-eco: top-final
 	fi
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),\
 	  ECO_DB=$(TOP_RESULTS)/6_routed.odb ECO_SPEF=$(TOP_RESULTS)/6_routed.spef \
-	    ECO_SETUP_ARGS="-skip_pin_swap -skip_buffer_removal -skip_gate_cloning" $(TOP_ORFS) run \
+	    ECO_SETUP_ARGS="-skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering" $(TOP_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_eco1.odb && \
 	  cp $(TOP_WORK)/objects/asap7/mce_top/base/eco.spef $(TOP_RESULTS)/6_eco1.spef && \
