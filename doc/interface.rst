@@ -370,9 +370,12 @@ reset                     effect
                           and every link's ``ready`` and ``rx_ready`` fall. The base tables keep
                           their contents. An APB access while the ``clk`` side is in reset ends at
                           once with ``pslverr`` and has no effect. An access
-                          under way when ``rst_n`` falls ends with ``pslverr``,
-                          or normally if the ``clk`` side performed it before
-                          its reset, and a read then returns the value read.
+                          under way when ``rst_n`` falls ends normally only if
+                          the ``clk`` side performed it before its reset, and a
+                          read then returns the value read. Otherwise it ends
+                          with ``pslverr``. A ``BASE_LO`` write performed just
+                          before the reset can also end with ``pslverr``, and
+                          the base table keeps it.
 ``presetn`` alone         Only the APB bridge is reset. Configuration and traffic are untouched. An
                           access during the reset is ignored, and ``apb_pready`` stays low.
 ``rst_n`` on a slice      The same as ``rst_n`` for that slice alone. It is driven only by the top,
