@@ -80,10 +80,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=credit_depth",
-      "+test=apb_reset_read",
-      "+test=reset_pulse"
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps"
   },
