@@ -8,10 +8,13 @@ and each slice's downstream link leaves on the north or south edge right beside 
 the top's own logic and window memory fill a 40 um strip at the west end, and the eight slices stand
 in two rows of four.
 
-Every view below is written by ``make handoff`` into ``build/handoff/``, from runs slice-route-14
-and top-route-9 of release 1.2 (commit bcd231d), which carries the spare cells. The release build
-from a clean checkout reproduced both runs and their text views, and ends in SIGNOFF PASS at both
-levels with ``--release`` (runs/release.rst); the open limitations are listed at the end. The
+Every view below is written by ``make handoff`` into ``build/handoff/``. The figures in these notes
+are those of release 1.2 (commit bcd231d, runs slice-route-14 and top-route-9), whose release build
+from a clean checkout reproduced both runs and their text views and ends in SIGNOFF PASS at both
+levels with ``--release`` (runs/release.rst). The text views committed under handoff/ now come from
+runs slice-route-15 and top-route-10, the development build of the RTL that mends three port faults
+of release 1.2 (runs/port_faults.rst), which is not yet released; their pins and outline are those
+of release 1.2. The open limitations are listed at the end. The
 interface specification gives the behaviour at the pins, and this document gives what placing and
 connecting the block needs.
 
@@ -178,7 +181,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the only supplies. Sign-off's power on the sustained workload at TT is
 336.13 mW for the block with its eight slices (top-route-9) and 39.56 mW for one slice
-(slice-route-14), whose views are the ones committed under handoff/, against 338.0 mW and 39.8 mW in
+(slice-route-14), against 338.0 mW and 39.8 mW in
 release 1.1 (top-route-8, slice-route-13) and 399.5 mW and 47.5 mW in releases 1.0 and 1.0.1.
 Both nets come out as M9 straps, 1.8 um wide and 10.8 um apart for each net, over the whole height of
 the block. Below them run the M8 mesh, the M7 straps that cross the slices every 5.4 um, and each

@@ -295,6 +295,26 @@ from ``signoff run`` on the routed layout, with extracted wires and propagated c
      - 0
      - 0 router violations, DRC and LVS passed; SIGNOFF PASS at 336.13 mW
      - not measured again
+   * - slice-route-15
+     - as slice-route-14, on the RTL that mends the three port faults of release 1.2 (sender credit
+       counts, APB read data, return lanes cleared from the station's incoming reset)
+     - GDS, both ECO rounds and full sign-off
+     - +13.6 / 0 (sign-off, extracted); -21.6 before the ECO rounds
+     - +7.1 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; SIGNOFF PASS at 39.49 mW; clock mean arrival 259.8 ps
+       and spread 83.0 ps at SS, over the clock budget
+     - 60.3% of the core, spare cells included
+   * - top-route-10
+     - ``mce_top`` on the views of slice-route-15, on the mended RTL; the ECO round's setup repair
+       without rebuffering after RSZ-0074
+     - GDS, both ECO rounds and full sign-off
+     - +21.4 / 0 (sign-off, extracted); +9.2 before the ECO rounds
+     - +8.0 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS passed; SIGNOFF PASS at 335.54 mW; clock insertion 589.7 ps
+       and skew 100.0 ps at SS across both levels
+     - not measured again
 
 Records:
 
@@ -328,6 +348,9 @@ Records:
 - `Spare cells, rail vias and the slice's clock leaves <spare_cells.rst>`_: the spare groups of
   release 1.2, the rail via check and the grid's halo, the leaf that crossed the tag table, the gate
   copies' enables, slice-route-14 and top-route-9.
+- `Three faults at the ports of release 1.2 <port_faults.rst>`_: the mended RTL, its bench cases seen
+  to fail on release 1.2, the top ECO round without rebuffering, the slice's later clock tree,
+  slice-route-15 and top-route-10.
 - `Metal-only ECO trial on the slice <eco_trial.rst>`_: the metal-only stage on slice-route-14, and
   first on a stand-in of release 1.1's slice.
 - `Clock sense in the shift mode <shift_clock_sense.rst>`_: why the timer leaves the gated registers

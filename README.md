@@ -17,7 +17,27 @@ the 40 um strip on the west side.
 
 ## Status
 
-Release 1.2 (commit bcd231d) is the current release. It changes no function, pin or target of
+Release 1.2 (commit bcd231d) is the current release. The RTL after it mends three faults that
+release 1.2 shows at its pins (runs/port_faults.rst). The credit counts of the senders towards the
+host, memory and the targets wrapped at 256, so a partner that granted 256 credits stopped its link;
+they now count up to 1023 and stop there. An APB read that met the fall of `rst_n` could end without
+`pslverr` and return 0; its read data now has no reset. An `rst_n` pulse that held no rising `clk`
+edge left the top counting 65 line credits for a slice of 64 lines; each station now clears its
+return lanes from its incoming reset. Each fault has a bench case that fails on release 1.2's RTL
+and passes on the mended RTL, and the interface specification now also settles twelve outcomes that
+it had left open or stated wrongly.
+
+The mended RTL was laid out again from synthesis, since the changes reach both levels and more
+cells than the spare groups hold, in the development build slice-route-15 and top-route-10 (the
+build files of commit aefd99c but for a comment in the top's crossing constraints).
+`signoff run --record` from the checks and bench of commit 4f670cb gives SIGNOFF PASS on
+both levels of that build, and every own check of `make signoff` passes on it. Every target of the specification is met there, but the slice's clock tree came out
+later and wider than release 1.2's (open items below). The next release needs `make signoff` in one
+go from a clean checkout and `signoff run --release` on both levels. Neither has run on the mended
+RTL, so it is not yet a release, and the table below gives the development build's figures beside
+release 1.2's.
+
+Release 1.2 changes no function, pin or target of
 release 1.1. Both levels now carry groups of spare cells for a later change on metal alone
 (specification, Spare cells; review rows SC1 to SC8), and a scripted metal-only ECO stage (`make
 slice-eco-metal`) was proved on two trial changes of its build, the second with a spare clock gate
@@ -63,36 +83,41 @@ documents and add the second spare trial's change list, configuration and script
 or check of the release runs, so no build input and no figure of release 1.2.
 
 RTL freeze is declared at commit 4d41a13, and coverage runs in CI from here on. A later RTL change
-needs a reason from a report, a review or a failing test, recorded in runs/. The RTL has changed once
-since, for release 1.1 in commit b46b68f: a clock gate in each of the slice's three SRAM wrapper kinds
-and the scan enable that reaches it, for the reason in runs/power.rst (the SRAM views charge every
-clock edge; the workload accesses them in 18 to 36% of cycles). The bench changed after the freeze, in commit cf25fd9, where three scoreboard faults found
-at seeds outside the twelve runs were mended (runs/bench.rst).
+needs a reason from a report, a review or a failing test, recorded in runs/. The RTL has changed
+twice since. For release 1.1, commit b46b68f added a clock gate in each of the slice's three SRAM
+wrapper kinds and the scan enable that reaches it, for the reason in runs/power.rst (the SRAM views
+charge every clock edge; the workload accesses them in 18 to 36% of cycles). After release 1.2,
+commit c468239 mended the three port faults above, each for a bench case that fails on release 1.2
+(runs/port_faults.rst). The bench changed after the freeze in commit cf25fd9, where three scoreboard
+faults found at seeds outside the twelve runs were mended (runs/bench.rst), and again for those three
+cases, which the `resets` and `backpressure` runs now end with.
 
-The figures of release 1.1 come from its release run and runs slice-route-13 and top-route-8, those
-of release 1.2 from its release run and runs slice-route-14 and top-route-9. Those of releases 1.0
-and 1.0.1 are in runs/release.rst.
+The figures of release 1.2 come from its release run and runs slice-route-14 and top-route-9. Those
+of the mended RTL come from its development build, runs slice-route-15 and top-route-10, with
+`signoff run --record` on both levels and the own checks of `make signoff` run on that build
+(runs/port_faults.rst); no release run has repeated them yet. Those of releases 1.0 to 1.1 are in
+runs/release.rst and runs/power.rst.
 
-| target | bound | release 1.1 | release 1.2 | run of release 1.2 |
+| target | bound | release 1.2 | after release 1.2: mended RTL, development build | run |
 |---|---|---|---|---|
-| spare cells | groups within 25 um of every row point (specification, Spare cells) | none | slice 27 groups, 486 cells (54 flops); top 116 groups, 1,803 cells (42 flops); die 5,691 cells; farthest row point 24.5 um (slice), 23.6 um (top) | `make spare-check` |
-| longest rail stretch without a via to the straps | two strap pitches, 10.8 um | slice 39.3 um, top 140.3 um | slice 5.31 um, top 5.31 um | `make rail-vias` |
-| clock pin slew | at most 60 ps at TT | slice 55.8 ps, top 33.0 ps | slice 36.8 ps, top 33.1 ps | sign-off clocks |
-| power at the sign-off workload (TT) | at most 359.5 mW (goal in signoff/mce_top.toml; 42.5 mW a slice) | block 338.02 mW, slice 39.81 mW | block 336.13 mW, slice 39.56 mW | sign-off power |
-| main clock, setup at SS | 1.0 GHz, slack at least 0 | slice +19.4 ps, top +28.6 ps, flat +24.5 ps | slice +18.0 ps, top +22.1 ps, flat +23.7 ps | sign-off; `make flat-timing` |
-| hold at FF | slack at least 0 | slice +8.0 ps, top +8.0 ps, flat +7.2 ps | slice +5.3 ps, top +8.0 ps, flat +5.3 ps | the same |
-| scan shift at 100 MHz | slack at least 0 | flat setup +305.1 ps, hold +7.8 ps; sign-off shift mode passes at both levels | flat setup +327.7 ps, hold +8.0 ps; sign-off shift mode passes at both levels | the same |
-| clock insertion, pin to any flop or SRAM | at most 600 ps | 558.1 ps at SS, 453.8 ps at TT, 399.5 ps at FF | 559.8 ps at SS, 460.3 ps at TT, 409.6 ps at FF | `make clock-skew` |
-| clock skew across both levels | at most 100 ps | 64.1 ps at SS, 56.3 ps at TT, 52.3 ps at FF | 65.7 ps at SS, 64.7 ps at TT, 65.0 ps at FF | the same |
-| slice's own tree | at most 250 ps at SS and 70 ps of spread (clock budget) | mean arrival at the port registers 225.6 ps at SS; spread 47.2 ps | mean arrival at the port registers 241.9 ps at SS; spread 48.3 ps at SS | sign-off clocks; `make clock-skew` |
+| spare cells | groups within 25 um of every row point (specification, Spare cells) | slice 27 groups, 486 cells (54 flops); top 116 groups, 1,803 cells (42 flops); farthest row point 24.5 um (slice), 23.6 um (top) | slice 27 groups, 486 cells (54 flops); top 116 groups, 1,803 cells (42 flops); farthest row point 24.5 um (slice), 23.6 um (top) | `make spare-check` |
+| longest rail stretch without a via to the straps | two strap pitches, 10.8 um | slice 5.31 um, top 5.31 um | slice 5.31 um, top 5.31 um | `make rail-vias` |
+| clock pin slew | at most 60 ps at TT | slice 36.8 ps, top 33.1 ps | slice 43.5 ps, top 32.2 ps | sign-off clocks |
+| power at the sign-off workload (TT) | at most 359.5 mW (goal in signoff/mce_top.toml; 42.5 mW a slice) | block 336.13 mW, slice 39.56 mW | block 335.54 mW, slice 39.49 mW | sign-off power |
+| main clock, setup at SS | 1.0 GHz, slack at least 0 | slice +18.0 ps, top +22.1 ps, flat +23.7 ps | slice +13.6 ps, top +21.4 ps, flat +13.6 ps | sign-off; `make flat-timing` |
+| hold at FF | slack at least 0 | slice +5.3 ps, top +8.0 ps, flat +5.3 ps | slice +7.1 ps, top +8.0 ps, flat +6.8 ps | the same |
+| scan shift at 100 MHz | slack at least 0 | flat setup +327.7 ps, hold +8.0 ps; sign-off shift mode passes at both levels | flat setup +303.2 ps, hold +8.0 ps; sign-off shift mode passes at both levels | the same |
+| clock insertion, pin to any flop or SRAM | at most 600 ps | 559.8 ps at SS, 460.3 ps at TT, 409.6 ps at FF | 589.7 ps at SS, 486.7 ps at TT, 433.7 ps at FF | `make clock-skew` |
+| clock skew across both levels | at most 100 ps | 65.7 ps at SS, 64.7 ps at TT, 65.0 ps at FF | 100.0 ps at SS, 94.6 ps at TT, 92.3 ps at FF | the same |
+| slice's own tree | at most 250 ps at SS and 70 ps of spread (clock budget) | mean arrival at the port registers 241.9 ps at SS; spread 48.3 ps at SS | mean arrival at the port registers 259.8 ps at SS, over the budget; spread 83.0 ps at SS, over the budget (open, above) | sign-off clocks; `make clock-skew` |
 | port budgets: upstream 450 ps, downstream 400 ps, APB 45% | as stated | constrained as stated; sign-off's budget checks pass | the same | sign-off |
-| starting utilization of a slice | 53% | 59.6% routed | 59.9% routed, spare cells included (the floorplan's figure not read again) | `make slice-utilization` |
-| SLVT share | at most 25% of cells | 10.8% (slice 11.0%, top's own logic 8.8%) | 10.4% (slice 10.7%, top's own logic 8.3%) | `make slvt-share` |
-| static drop | at most 3%, 1% in a slice and 2% in the top | slice 0.58% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | slice 0.53% (VSS), top 1.65% (VSS) at the same feed points | sign-off ir |
+| starting utilization of a slice | 53% | 59.9% routed, spare cells included (the floorplan's figure not read again) | 60.3% routed, spare cells included | `make slice-utilization` |
+| SLVT share | at most 25% of cells | 10.4% (slice 10.7%, top's own logic 8.3%) | 10.1% (slice 10.1%, top's own logic 10.4%) | `make slvt-share` |
+| static drop | at most 3%, 1% in a slice and 2% in the top | slice 0.53% (VSS), top 1.65% (VSS) at the slices' feed points (bumps of 16 um every 43.2 um) | slice 0.41% (VDD), top 1.65% (VSS) at the same feed points | sign-off ir |
 | write latency | at most 12 cycles | 10 cycles on the final netlists | 10 cycles on the final netlists | `make gate-latency` |
 | completion latency | at most 10 cycles | 7 cycles on the final netlists | 7 cycles on the final netlists | the same |
 | write throughput | at least 32.0 GB/s | 32.00 GB/s | 32.00 GB/s | bench, test=workload |
-| scan chains | every flop on a chain, shift passes | 19 chains, all 69,799 scan flops, shift passes | 19 chains, all 69,799 scan flops, shift passes; the 474 spare flops tied off and on no chain | `make scan-shift` |
+| scan chains | every flop on a chain, shift passes | 19 chains, all 69,799 scan flops, shift passes; the 474 spare flops tied off and on no chain | 19 chains, all 69,827 scan flops, shift passes; the spare flops tied off and on no chain | `make scan-shift` |
 | coverage | 90% of lines and branches | 100% at both levels, one exclusion at the top | 100% at both levels, one exclusion at the top | signoff coverage |
 
 Closed:
@@ -100,10 +125,13 @@ Closed:
   (doc/interface.rst), review table (doc/design_review.rst), protocol models
   (doc/protocol_models.rst, `make model`), bus plan (doc/bus_plan.rst) with the layers, stations and
   flat slacks of the final runs and the port budgets, and integration notes (doc/integration.rst).
-- RTL of every unit with all 33 SRAMs, frozen at commit 4d41a13.
+- RTL of every unit with all 33 SRAMs, frozen at commit 4d41a13 and changed since for the reasons given above.
 - Testbench: all twelve runs pass at both levels, on RTL and on the final netlists (sign-off gatesim
   at both levels), and 500 further random seeds pass on RTL. Coverage is 100% of lines and branches
   at both levels.
+- Sign-off of the mended RTL's development build: `signoff run --record` gives SIGNOFF PASS on
+  `mce_slice` (slice-route-15) and on `mce_top` (top-route-10) from the checks and bench of commit
+  4f670cb, and every own check passes (runs/port_faults.rst); no release run has repeated it.
 - Sign-off: `signoff run` gives SIGNOFF PASS on `mce_slice` (slice-route-14) and on `mce_top`
   (top-route-9), release 1.2, each run with `--record` on the development build and again in the
   release run, with signoff/pending empty; both levels' power goals (42.5 mW a slice, 359.5 mW the block) pass.
@@ -132,6 +160,8 @@ Closed:
   that sign-off judges.
 - Hand-off views from the final databases (`make handoff`); the text views (LEF, Liberty, SDC) are
   committed under handoff/ and sign-off's `rebuilt` check compares them with the views built again.
+  The committed views are now those of the mended RTL's development build (slice-route-15 and
+  top-route-10); release 1.2's are at its commit.
 - Own scripts for the targets that sign-off does not measure: flat timing, clock insertion and skew,
   SLVT share, slice utilization, scan shift, gate-level latency, the rails' vias and the spare
   groups, each with a planted fault under `[[fault]]` in signoff/mce_top.toml, all seen to fail on
@@ -161,6 +191,29 @@ Closed:
 - The clock's sense in shift mode: the timer leaves every gated register untimed in shift, because
   OpenSTA disables the clock gate's rising arc when its test enable is held at 1. No register gets an
   inverted clock in either mode (runs/shift_clock_sense.rst).
+
+Open after release 1.2, on the mended RTL (development build slice-route-15 and top-route-10):
+- No release yet: `make signoff` in one go from a clean checkout and `signoff run --release` on
+  both levels have not run on the mended RTL. Release 1.2 still builds from commit bcd231d: a fresh
+  clone built both levels beside this work with the recorded DEF sums (runs/port_faults.rst).
+- The slice's clock tree came out later and wider than release 1.2's: mean arrival at its port
+  registers 259.8 ps at SS against the clock budget's 250 ps, and 83.0 ps of spread against 70 ps.
+  Across both levels the insertion is 589.7 ps and the skew 100.0 ps at SS, inside the
+  specification's 600 and 100 ps but with no margin left on the skew. The global route put the
+  trunk from the slice's pin buffer to its five stems partly on M2 to M4 (guides of 21, 65 and
+  73 um) despite the tree's M5-M6 layer range, against 8, 8 and 69 um in release 1.2. The
+  registers' mean arrival came 29.5 ps later routed than estimated at the clock stage (221.3 to
+  250.8 ps), against 9.1 ps in release 1.2 (runs/port_faults.rst).
+- The top's ECO round now also leaves rebuffering out of its setup repair, after RSZ-0074 on the
+  mended RTL's routed top (runs/port_faults.rst).
+- The mutant draws changed with the RTL. The survivors are 32 and 97 at the slice (release 1.2's 31
+  and 96, the same mutants) and 9, 31 and 106 at the top, where 31 (`error[...]` stuck at 1 in the
+  logic of `stage2_error` in `u_tracker`) is new to the draw and has no better test yet.
+- The metal-only trials' change lists (eco/slice_trial.changes, eco/slice_flop_trial.changes) name
+  cells and nets of slice-route-14. They run on release 1.2's layout, at commit b9cde61, and not on
+  the new layout; no build or check runs them.
+- A `BASE_LO` write that meets the fall of `rst_n` can end with `pslverr` after the base table took
+  it, as the interface specification now says; a driver that retries it writes the same value.
 
 Open in release 1.2:
 - No metal-only ECO of the top was tried; both trials are on the slice.
@@ -279,7 +332,7 @@ Other targets:
 | `make scan-shift`, `make gate-latency` | shift through every chain, and the workload's latencies, on the final netlists |
 | `make spare-check`, `make spare-tables` | the spare groups of both final databases, and their tables for the integration notes |
 | `make rail-vias` | the longest stretch of every follow-pin rail without a via to the straps, at both levels |
-| `make slice-eco-metal`, `make slice-eco-metal-abstract` | a metal-only ECO of the routed slice from a change list (`ECO_METAL_CHANGES`, default eco/slice_trial.changes), and the LEF of its result |
+| `make slice-eco-metal`, `make slice-eco-metal-abstract` | a metal-only ECO of the routed slice from a change list (`ECO_METAL_CHANGES`, default eco/slice_trial.changes), and the LEF of its result; the two trial change lists name objects of release 1.2's slice and run at commit b9cde61 |
 | `bash scripts/spare_flop_trial.sh TRIAL_DB TOP_DB DIR` | the second trial's four-state reset check (`scripts/spare_flop_xcheck.sh`, with `--fault gate_closed` or `and_reset`), scan shift and timing at SS, TT and FF (runs/eco_trial.rst) |
 | `bash scripts/clock_sense_probe.sh` | the clock's sense at each kind of register of one level in one mode (runs/shift_clock_sense.rst) |
 | `make slice-eco`, `make top-eco` | an ECO round on the routed database (flow/eco.mk); slice-views and sign-off take its output |
